@@ -1,0 +1,185 @@
+Sialkot-LDPC interface
+======================
+
+This is what you see at the ports of ``ldpc_dec``: the signals, the packets and
+positions on the demapper input, the decoded words, the ARQ reports, the status
+flags and the reset. It is complete enough to verify the block from. The code
+and the arithmetic are in the decoder specification.
+
+Ports
+-----
+
+Every port is timed to ``clk``. A transfer on a valid/ready pair happens in a
+cycle whose rising edge sees both at 1.
+
+================  =====  =====  ==================================================
+Port              Dir    Bits   Meaning
+================  =====  =====  ==================================================
+``clk``           in     1      core clock, 1.0625 GHz
+``rst_n``         in     1      reset, asserted low, synchronized inside
+``dm_valid``      in     1      a beat is offered
+``dm_ready``      out    1      the block takes the beat
+``dm_llr``        in     80     16 channel values of 5 bits, value ``i`` in
+                                ``dm_llr[5i+4:5i]``, or a packet's fields
+``dm_tag``        in     12     frame number in ``[11:8]``, position index in
+                                ``[7:0]``
+``dm_retx``       in     1      the position is a retransmission
+``dm_cfg``        in     1      the beat is a configuration packet
+``do_valid``      out    1      a decoded word is offered
+``do_ready``      in     1      the consumer takes the word
+``do_data``       out    32     32 decisions, bit ``b`` is systematic bit
+                                ``32w + b`` of the position
+``do_tag``        out    12     tag of the position
+``do_last``       out    1      last word of the last position of a frame
+``arq_valid``     out    1      a report, one cycle, one per position
+``arq_tag``       out    12     tag of the reported position
+``arq_fail``      out    1      the position failed its checks
+``st_busy``       out    1      the block holds a position somewhere
+``st_seq_err``    out    1      sticky: a beat was dropped for its tag
+``st_cfg_err``    out    1      sticky: a packet was discarded
+``st_retx_miss``  out    1      sticky: a retransmission had no stored copy
+``scan_en``       in     1      scan shift enable, 0 in functional mode
+``scan_in``       in     16     scan chain inputs
+``scan_out``      out    16     scan chain outputs
+================  =====  =====  ==================================================
+
+Configuration packet
+--------------------
+
+A packet is one beat with ``dm_cfg = 1``. ``dm_tag`` and ``dm_retx`` are
+ignored.
+
+==============  ======  ===================================================
+Field           Bits    Meaning
+==============  ======  ===================================================
+``length``      7:0     ``L``, positions in the frame, 4 to 255
+``offset``      11:8    min-sum offset, 0 to 15
+``scale``       13:12   input scaling, posterior ``= x * 2^scale``
+``clear``       14      clear the three sticky flags
+reserved        79:15   0
+==============  ======  ===================================================
+
+Every frame starts with a packet, sent directly before the frame's first beat.
+The packet applies to that frame only. The block keeps it with the frame in
+every unit until the frame's last report has left, so a frame that is decoding
+keeps its own length and offset while the next frame loads.
+
+A packet is taken only while the input waits for one: after reset, or after the
+last beat of a frame. A packet with ``length`` below 4 is discarded, sets
+``st_cfg_err`` and leaves the input waiting. A packet that arrives inside a
+frame (after its first beat and before its last) is discarded and sets
+``st_cfg_err``. The frame goes on. ``clear`` acts only in a packet that is taken.
+
+Positions and beats
+-------------------
+
+A position is 144 data beats. Beat ``t`` carries word ``W = t div 4`` of the
+position (``W = column * 3 + word``) and quarter ``q = t mod 4`` of it. Value
+``i`` of the beat is bit ``v = 3 * (16q + i) + (W mod 3)`` of column
+``W div 3``. Every beat of a position carries the position's tag.
+
+After a packet the input expects position 0. The first data beat's frame
+number becomes the frame's, and its index must be 0. Each later beat must
+carry that frame number and the index of the position being received. A beat
+with any other tag is accepted and dropped, and sets ``st_seq_err``. A data
+beat that arrives while the input waits for a packet is dropped the same way.
+After the 144th beat of position ``L - 1`` the input waits for the next packet.
+
+So a retransmission resends the whole frame, positions 0 to ``L - 1`` in order,
+preceded by its packet, with the frame's original frame number and
+``dm_retx = 1``. ``dm_retx`` is read on the first beat of each position. A
+position sent alone, or out of order, is dropped beat by beat.
+
+After a reset in mid-position, the rest of that position and the rest of its
+frame are dropped until the next packet. The demapper must start the next frame
+with a packet.
+
+Retransmission combining
+------------------------
+
+The combining store has seven slots, each holding one position's values at
+4 bits, its tag, a state and an age. A slot is FREE, PENDING (its position is
+decoding), HELD (its position failed) or PASSED (its position passed, and the
+copy may be reused).
+
+At the first beat of a position with tag ``T``:
+
+1. If a slot holds ``T`` (PENDING, HELD or PASSED), that slot is used. With
+   ``dm_retx = 1`` the position is combined with the copy, ``x = y + 2h``, and
+   the combined copy is written back in its place. With ``dm_retx = 0`` the
+   position is taken as it is and overwrites the copy.
+2. Otherwise the position is taken as it is. With ``dm_retx = 1`` this sets
+   ``st_retx_miss``. The copy goes to the lowest-numbered FREE slot, else the
+   lowest-numbered PASSED slot. If there is neither, the position is not stored.
+
+In every case the slot used becomes PENDING, with age 0. The report of a
+position whose tag a PENDING slot holds makes that slot PASSED or HELD. Every
+accepted position adds one to the age of every slot, up to 511, and a HELD slot
+of age 511 becomes FREE. A frame of up to seven positions is therefore combined
+in full when it is retransmitted, and a longer frame for the copies still held.
+The decoding of a position does not depend on whether it was stored.
+
+Decoded words
+-------------
+
+Positions leave in order. Each is 54 words, word ``w`` holding systematic bits
+``32w`` to ``32w + 31`` with bit ``i = 192 * column + v`` (columns 0 to 8). The
+termination bits of the last positions are sent like any other bit. A word is
+held stable while ``do_valid`` is 1 and ``do_ready`` is 0. ``do_tag`` is the
+position's tag on each word.
+
+The output holds one position. If its words have not all been taken when the
+next position's last iteration is due, the window waits at that iteration until
+they have. The decisions do not change, only the time.
+
+ARQ reports and status
+----------------------
+
+One report per position leaves on ``arq_valid``, in position order, with no
+back-pressure. The report of position ``p`` follows the verdict of check
+position ``p + 2``, about two window steps after its data. The last two
+positions of a frame are reported after the tail pass. ``arq_fail = 1`` when
+check position ``p``, ``p + 1`` or ``p + 2`` has a failing check.
+
+``st_busy`` is 1 while a position or a packet is held in the input, the window
+or the output. The sticky flags are cleared by reset and by a taken packet with
+``clear = 1``.
+
+Reset
+-----
+
+=====================================  ==========================================
+Event                                  Effect
+=====================================  ==========================================
+``rst_n`` falls                        the internal reset asserts 4 cycles later
+internal reset asserted                ``dm_ready``, ``do_valid``, ``arq_valid``
+                                       and every ``st_`` flag are 0; all
+                                       positions, packets and slots are cleared
+``rst_n`` rises                        the internal reset releases 4 cycles later
+first cycle after the release          ``dm_ready`` is 1 and a packet is taken
+=====================================  ==========================================
+
+``rst_n`` must stay low for at least 8 cycles. A beat taken in the 4 cycles
+after ``rst_n`` falls is lost with everything else in the block.
+
+Shared resources
+----------------
+
+==========================  =====================================================
+Requests that can meet      Outcome
+==========================  =====================================================
+posterior read and write    the schedule never reads a word that is being written;
+of one word in one cycle    if both happened, the read would return the old word
+input and lane writes to    the lane write-back wins; the input writes only in
+the posterior               cycles that the schedule leaves free
+store read and write on     a beat is read three cycles at most before its
+one macro                   combined copy is written; a beat whose read would meet
+                            a pending write on its macro waits one cycle with
+                            ``dm_ready`` at 0
+record read and write on    a group's five reads and five writes take different
+one macro                   cycles; a record is read before it is written again
+report and arrival on one   the report takes effect first, then the arrival
+store slot in one cycle
+two reports of one tag      cannot occur; a frame number repeats only after 16
+                            frames
+==========================  =====================================================

@@ -1,0 +1,385 @@
+Sialkot-LDPC decoder specification
+==================================
+
+``ldpc_dec`` decodes one carrier of the backhaul modem. It takes 5-bit soft
+values from the demapper, combines retransmitted positions with their stored
+earlier copies, decodes a spatially coupled LDPC chain with layered offset
+min-sum over a four-position window, and sends the hard decisions of every
+position together with a pass or fail report for the ARQ controller. It is a
+flat ASAP7 block with 23 SRAM macros, clocked at 1.0625 GHz (941 ps), and the
+modem holds four identical instances.
+
+The ports, packets and handshakes seen from outside are in the interface
+specification. This document gives the code, the arithmetic, the schedule, the
+unit boundaries, the floorplan and the clocking.
+
+Code
+----
+
+A frame has ``L`` positions (4 to 255). A position has 12 columns of 192 bits
+(2,304 coded bits). Columns 0 to 8 are systematic (1,728 bits) and columns 9 to
+11 are parity. A frame has ``L + 2`` check positions, each with three rows of
+192 checks.
+
+Check row ``r`` of check position ``j`` connects column ``c`` of variable
+position ``j - m(r,c)`` through a 192 x 192 circulant of shift ``s(r,c)``:
+check ``i`` of that row is joined to bit ``(i + s(r,c)) mod 192`` of the column.
+An edge to a position outside ``0 .. L-1`` is absent.
+
+Every column takes one of three coupling patterns ``(m(0,c), m(1,c), m(2,c))``:
+
+========  ==========  ==============
+Pattern   m           Columns
+========  ==========  ==============
+A         (0, 2, 1)   0, 3, 6, 9
+B         (1, 0, 2)   1, 4, 7, 10
+C         (2, 1, 0)   2, 5, 8, 11
+========  ==========  ==============
+
+Only these three patterns are used, because with them two consecutive layers of
+the schedule below never touch the same circulant block.
+
+The shifts are below. The ``m = 0`` edges of the parity columns (row 0 of
+column 9, row 1 of column 10, row 2 of column 11) have shift 0, so each parity
+column of position ``p`` is the sum of the other edges of its row and is
+computed position by position. The table has no 4-cycle: for rows
+``r1 != r2`` and columns ``c1 != c2`` with
+``m(r1,c1) - m(r2,c1) = m(r1,c2) - m(r2,c2)``, the sum
+``s(r1,c1) - s(r2,c1) + s(r2,c2) - s(r1,c2)`` is never 0 modulo 192.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Row    c0   c1   c2   c3   c4   c5   c6   c7   c8   c9   c10  c11
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+0      34   65   115  97   124  110  178  184  26   0    138  175
+1      145  30   120  53   7    155  114  58   81   6    0    55
+2      16   126  166  24   99   0    68   151  7    166  97   0
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Termination
+~~~~~~~~~~~
+
+The two tail check positions ``L`` and ``L + 1`` close the chain. Their 1,152
+checks have rank 1,146 over the systematic bits of positions ``L - 2`` and
+``L - 1``, and the six remaining combinations are sums that the earlier check
+positions already satisfy (every check position's checks add up to the total
+of three positions, and the table's residues modulo 3 give four more). The
+encoder therefore sets 1,146 termination bits, which it takes in this order:
+position ``L - 1`` columns 0 to 8, then position ``L - 2`` columns 0 to 8, bits
+0 to 191 within a column. A candidate is a termination bit when its effect on
+the tail checks is independent of the candidates before it. With the table
+above this gives 1,145 bits in columns 0 to 5 of position ``L - 1`` and one bit
+in column 5 of position ``L - 2``. The rest of the systematic bits carry data.
+The decoder treats termination bits like any other bit.
+
+Arithmetic
+----------
+
+All values are two's complement. A positive LLR favours bit 0.
+
+=====================  =======  ===============================================
+Quantity               Bits     Rule
+=====================  =======  ===============================================
+Channel value ``y``    5        ``dm_llr`` field, -16 is taken as -15
+Stored copy ``h``      4        ``h = sat7(trunc(x / 2))``, truncation toward 0
+Combined value ``x``   6        first copy ``x = y``, retransmission
+                                ``x = y + 2h`` (range -29 to 29)
+Posterior ``P``        8        initial ``P = sat127(x * 2^scale)``
+Edge message ``Q``     8        ``sat127(P - R_old)``, see below
+Record magnitude       6        ``min(|Q|, 63)``
+Check message ``R``    7        ``sign * max(mag - offset, 0)``
+New posterior          8        ``sat127(Q + R_new)``
+=====================  =======  ===============================================
+
+``satN`` clamps to ``-N .. N``. ``scale`` (0 to 3) and ``offset`` (0 to 15)
+come from the frame's configuration packet.
+
+Check-node update
+~~~~~~~~~~~~~~~~~
+
+A check node visits its 12 edges in column order 0 to 11. For edge ``c``:
+
+- an absent edge gives ``Q = +127``;
+- an edge to a retired position gives ``Q = P`` and is never written;
+- a live edge gives ``Q = sat127(P - R_old(c))``, with ``R_old = 0`` the first
+  time the check position is processed in its frame.
+
+The record of a check node holds ``min1``, ``min2``, ``idx`` (the column of
+``min1``) and the 12 edge signs ``sgn(c) = (Q < 0)``, 28 bits in all. It starts
+at ``min1 = min2 = 63``, ``idx = 0`` and is updated once an edge: if
+``mag < min1`` then ``min2 = min1``, ``min1 = mag``, ``idx = c``; otherwise if
+``mag < min2`` then ``min2 = mag``. An absent edge has magnitude 63 and sign 0.
+
+The message of edge ``c`` is formed from a record as ``R(c) = -M`` when
+``sp xor sgn(c)`` is 1, else ``+M``, where ``sp`` is the exclusive OR of the
+12 signs and ``M = max((c == idx ? min2 : min1) - offset, 0)``. ``R_old`` is
+formed from the record that the check node wrote in its previous visit, and
+``R_new`` from the record just completed. Every live edge is written back as
+``sat127(Q + R_new(c))``.
+
+An edge to a retired position carries ``P`` itself, without the check's own
+earlier message subtracted. Its ``P`` is frozen, so the message stays fixed
+for the rest of the window. The exact extrinsic message would need the check's
+last message on that edge, which the record store cannot keep (see the design
+review table).
+
+Hard decisions and verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bit's decision is 1 when its final ``P`` is negative. A check fails when the
+exclusive OR of the decisions on its edges is 1 (absent edges count 0). Check
+position ``j`` fails when any of its 576 checks fails. Position ``p`` is
+reported failed when check position ``p``, ``p + 1`` or ``p + 2`` fails.
+
+Schedule
+--------
+
+A layer is one row of one check position: 192 checks in three groups. Lane
+``n`` (0 to 63) takes check ``3n + g`` in group ``g``. Bit ``v`` of a column is
+held in word ``v mod 3`` at lane position ``v div 3``. For a circulant of shift
+``s``, group ``g`` therefore needs word ``(g + s) mod 3`` of the block, rotated
+so that lane ``n`` sees lane position ``(n + t) mod 64`` with
+``t = ((g + s) div 3) mod 64``.
+
+Window step ``k`` decodes variable positions ``k`` to ``k + 3`` over check
+positions ``k`` to ``min(k + 3, L + 1)``. It runs three iterations. An
+iteration visits the check positions from the highest down to ``k``, and in
+each check position rows 2, 1 and 0. Positions ``k - 1`` and ``k - 2`` are
+retired. Their edges are read and never written. After the third iteration
+position ``k`` retires. The steps run for ``k = 0`` to ``L - 1``, so the last
+step has three check positions.
+
+After the last step a tail pass reads check positions ``L + 1`` and ``L``
+(rows 2, 1, 0 each, in that order) to form their verdicts. It writes nothing.
+
+A layer takes 36 cycles: each lane reads one edge of its group in each of 12
+cycles, three groups in turn. It writes the group's 12 new posteriors back in
+the 12 cycles after, while it reads the next group. A step is 36 layers, so
+the decoder retires one position every 1,296 cycles when the input keeps up
+(2,304 bits every 1,218 ns, 1.89 Gb/s). Every layer of a step and every step of
+a frame follows the last without a gap, because a gap costs throughput one for
+one. The bench's throughput goal is exactly this figure at 64 lanes.
+
+The next step ``k + 1`` starts when position ``k + 4`` is loaded, or at once
+when ``k + 4`` lies beyond the frame. Step 0 of a frame starts when positions
+0 to 3 are loaded and the previous frame's tail pass has ended.
+
+Layer hazard
+~~~~~~~~~~~~
+
+Layer ``l + 1`` never touches a block that layer ``l`` writes, by the choice of
+patterns, so it may read while ``l`` writes. Layer ``l + 2`` starts 72 cycles
+after layer ``l`` and may read what ``l`` wrote. The last write of layer ``l``
+lands ``47 + R + D + W`` cycles after its first read, where ``R`` is the read
+latency, ``D`` the lane's latency from its last input to its first output and
+``W`` the write latency. Every write must land one cycle before the dependent
+read, so ``R + D + W <= 24``. The schedule has no stall and no bypass.
+
+=========================  =====================================  ==========
+Latency                    Counted from, to                       Bound
+=========================  =====================================  ==========
+Read ``R``                 address register edge, to the farthest  6 (plan 5)
+                           lane's input register edge
+Write ``W``                lane output register edge, to the       5 (plan 4)
+                           macro's write edge
+Lane ``D``                 last input, to first output             15 at most
+=========================  =====================================  ==========
+
+The read path has these register edges: the macro samples the address from the
+controller's register, the forward shifter's input rank is fed straight from
+the macro, then the shifter's middle and output ranks and the lane's input
+register (``R = 5``). The write path has the reverse shifter's input and output
+ranks, the write-data register at the bank and the macro write (``W = 4``).
+
+Memories
+--------
+
+Posterior memory
+~~~~~~~~~~~~~~~~
+
+Eight banks, each two ``fakeregfile_128x64`` (one read and one write port). Bank
+``b`` holds lane positions ``8b`` to ``8b + 7`` at 8 bits each (lane position
+``8b + e`` in bits ``8e + 7 .. 8e``). The bank's word address (0 to 255) selects
+the macro by its top bit. A word address is ``slot * 36 + column * 3 + word``,
+with seven slots (252 of 256 words): four window positions, two retired
+coupling positions and the one being loaded. Slots are handed out in turn,
+0 to 6, across frames.
+
+The read port reads one word in every cycle of a step. Writes to retired
+positions are suppressed, which leaves 108 free write cycles in each iteration.
+The input unit writes the loading position in those cycles, in any cycle of an
+idle window and during the tail pass. A read and a write of one word in one
+cycle cannot occur, because the schedule never reads a block that is still
+being written and never loads a slot that is in use. A write and a read of one
+address in one cycle would return the old word (the macro's read-before-write
+order), and the controller never relies on that.
+
+Check records
+~~~~~~~~~~~~~
+
+Three single-port ``fakeram_256x128`` side by side give 384-bit rows. A group's
+64 records (1,792 bits) take five rows. A check position takes 45 rows, and four
+check-position slots take 180. Each group reads five rows and writes five in
+its 12 cycles, which leaves two cycles spare on the single port. A fresh slot
+is marked in flops, so its records read as zero messages without a reset of
+the macro.
+
+Combining store
+~~~~~~~~~~~~~~~
+
+Four single-port ``fakeram_256x64`` hold 64 values of 4 bits as one 256-bit
+word. Row ``slot * 36 + word`` (seven slots, 252 rows) holds the 64 values of a
+position word, and macro ``q`` holds beat ``q`` of it (16 values). The tag, the
+state and the age of each slot are in flops. The replacement rule is in the
+interface specification.
+
+Units
+-----
+
+===========  ===================  ================================================
+Unit         Module               Job
+===========  ===================  ================================================
+Input        ``in_unit``          handshake, packets, tag sequence, combining,
+                                  posterior words of the loading position
+Store        ``comb_store``       the four store macros, slot tags and states
+Banks        ``post_bank`` (8)    two posterior macros each, pin registers
+Shifters     ``fwd_shift``,       64 x 8-bit rotation, read and write paths
+             ``rev_shift``
+Lanes        ``cn_lane`` (64)     Q FIFO, record update, R and new posterior,
+                                  check parity
+Records      ``rec_mem``          the three record macros
+Controller   ``win_ctrl``         layer sequencer, addresses, slots, frames,
+                                  fresh flags, step start and hold
+Output       ``out_unit``         decisions of one position, ``do_`` words,
+                                  verdicts, ``arq_`` reports
+Wrappers     ``ram_2p128x64``,    SRAM macros, ICG cells and the reset
+             ``ram_1p256x128``,   synchronizer
+             ``ram_1p256x64``,
+             ``clock_gate``,
+             ``sync_2ff``
+===========  ===================  ================================================
+
+Macro instances are named so that the floorplan script finds them by query:
+``g_bank[b].u_bank.u_ram_lo`` and ``u_ram_hi`` (banks 0 to 7),
+``u_rec.g_ram[i].u_ram`` (0 to 2) and ``u_store.g_ram[q].u_ram`` (0 to 3), each
+wrapper holding the macro as ``u_macro``.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The input unit hands complete posterior words to the controller, which owns
+the write port and the slots.
+
+===================  =====  ======================================================
+Signal               Dir    Meaning
+===================  =====  ======================================================
+``load_free``        ctrl   slot ``load_slot`` may take the next position; stable
+                            until ``pos_done``
+``load_slot[2:0]``   ctrl   posterior slot of the next position
+``load_req``         in     a word is waiting in ``load_word``, ``load_data``
+``load_word[5:0]``   in     word within the position, ``column * 3 + word``
+``load_data[511:0]`` in     64 posteriors in lane-position order
+``load_ack``         ctrl   the word is taken this cycle
+``pos_done``         in     the position's 36 words are all taken (one cycle)
+``pos_tag[11:0]``    in     frame number and index of that position
+``pos_len[7:0]``     in     its frame's ``L``
+``pos_offset[3:0]``  in     its frame's offset
+===================  =====  ======================================================
+
+The controller hands decisions and verdicts to the output unit.
+
+===================  =====  ======================================================
+Signal               Dir    Meaning
+===================  =====  ======================================================
+``out_free``         out    the decision buffer is empty; the controller does not
+                            start the last iteration of a step while it is 0
+``dec_valid``        ctrl   a final write-back word of the retiring position
+``dec_word[5:0]``    ctrl   ``column * 3 + word`` (systematic words 0 to 26 only)
+``dec_bits[63:0]``   ctrl   decisions in lane-position order
+``dec_done``         ctrl   the position's decisions are complete (one cycle)
+``dec_tag[11:0]``    ctrl   its tag
+``dec_last``         ctrl   it is the last position of its frame
+``chk_valid``        ctrl   verdict of one check position, in increasing order
+                            from 0 to ``L + 1`` within a frame
+``chk_fail``         ctrl   any of its checks failed
+``chk_frame[3:0]``   ctrl   frame number of that check position
+``chk_index[8:0]``   ctrl   check position, 0 to ``L + 1``
+===================  =====  ======================================================
+
+When the verdict of check position ``j >= 2`` arrives, the output unit reports
+position ``j - 2`` as failed if check position ``j - 2``, ``j - 1`` or ``j``
+failed.
+
+Reset and clocking
+------------------
+
+There is one clock, ``clk``. ``rst_n`` is synchronized by two flops and
+distributed by two more registered stages, so the internal reset asserts 4
+cycles after ``rst_n`` falls and releases 4 cycles after it rises. Every flop
+has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous
+one. SRAM contents are not reset; the valid flags that guard them are.
+``rst_n`` must stay low for at least 8 cycles, which holds the internal reset
+for 4 cycles, longer than any handshake or pipeline it must clear.
+
+Clock gates are instances of ``clock_gate`` around ``ICGx1_ASAP7_75t_L``, with
+the test enable on ``scan_en``. They gate each group of eight lanes, the
+shifter stages, the output buffer and the input staging. Every gate is open
+while the internal reset is asserted, and the lane and shifter gates stay open
+for ``R + D + W + 12`` cycles after the last read, so no register misses its
+reset or its last write.
+
+Full scan uses 16 chains of ``SDFH`` flops stitched in placement order. Their
+output is ``QN`` only, so a chain inverts. The macros' ``ce``, ``ren`` and
+``wen`` are held off while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The bounding box is square. Its northeast quarter belongs to the carrier
+equalizer, and nothing of the block is drawn there on any layer. The block is
+the L that remains: the southwest square at the inner corner, the northwest
+arm and the southeast arm.
+
+=======================================  ===========
+Figure                                   Value
+=======================================  ===========
+16 ``fakeregfile_128x64`` (8.36 x 33.6)  4,494 um2
+3 ``fakeram_256x128`` (16.72 x 84.0)     4,213 um2
+4 ``fakeram_256x64`` (16.72 x 42.0)      2,809 um2
+Macros                                   11,516 um2
+Cells, planned                           10,000 um2
+Utilization at start                     46%
+L area                                   46,875 um2
+Bounding box                             250 x 250 um
+=======================================  ===========
+
+``(10,000 + 11,516) / 0.46 = 46,774 um2``, and three quarters of a 250 um
+square is 46,875 um2, which gives 45.9%. The first synthesis fixes the cell
+figure, and the outline is frozen at RTL freeze.
+
+===================================  ============================================
+Region                               Contents
+===================================  ============================================
+Inner corner                         shifters, controller, bank address drivers
+Along both arms                      the 64 lanes in eight groups
+Northwest arm, lower edge            banks 0 to 3, the two macros of a bank
+                                     mirrored about a shared register channel
+Southeast arm, upper edge            banks 4 to 7 in the same form
+West edge                            ``dm_`` pins, input unit, store macros
+Beside the lanes                     the three record macros
+South edge                           ``do_``, ``arq_``, ``st_``, ``scan_``,
+                                     ``clk``, ``rst_n`` pins, output unit
+===================================  ============================================
+
+The farthest bank lies about 110 um from the inner corner, which one register
+stage covers on M5 and M6. The shifters get a lower placement density and the
+channels between macros get soft blockages.
+
+Power
+-----
+
+Signals use M1 to M7. The grid has M1 rails, straps on M2 and M5 to M7 as
+needed, and M8 and M9 straps on top. The block's supply pins are the M9
+straps. Static drop is held to 1% of the supply per rail inside the block,
+which leaves 2% of the 3% to the modem grid and its bumps. IR analysis uses
+1.0 mW per ``fakeregfile_128x64``, 1.6 mW per ``fakeram_256x128`` and 1.1 mW
+per ``fakeram_256x64``.
