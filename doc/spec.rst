@@ -260,8 +260,10 @@ Wrappers     ``ram_2p128x64``,    SRAM macros, ICG cells and the reset
 
 Macro instances are named so that the floorplan script finds them by query:
 ``g_bank[b].u_bank.u_ram_lo`` and ``u_ram_hi`` (banks 0 to 7),
-``u_rec.g_ram[i].u_ram`` (0 to 2) and ``u_store.g_ram[q].u_ram`` (0 to 3), each
-wrapper holding the macro as ``u_macro``.
+``u_rec.g_ram[i].u_ram`` (0 to 2) and ``u_in.u_store.g_ram[q].u_ram`` (0 to 3),
+each wrapper holding the macro as ``u_macro``. The other top-level instances
+are ``u_in``, ``u_ctrl``, ``u_fwd``, ``u_rev``, ``g_lane[n].u_lane`` and
+``u_out``.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -304,6 +306,26 @@ Signal               Dir    Meaning
 ``chk_frame[3:0]``   ctrl   frame number of that check position
 ``chk_index[8:0]``   ctrl   check position, 0 to ``L + 1``
 ===================  =====  ======================================================
+
+The output unit's reports also go back to the input unit, which updates the
+store's slot states from them, and every unit tells the top whether it holds
+anything.
+
+===================  =====  ======================================================
+Signal               Dir    Meaning
+===================  =====  ======================================================
+``rpt_valid``        out    a report (the same cycle as ``arq_valid``)
+``rpt_tag[11:0]``    out    tag of the reported position
+``rpt_fail``         out    the position failed
+``in_busy``          in     the input holds a beat, a word or a packet
+``win_busy``         ctrl   the window holds a position or a step is running
+``out_busy``         out    decisions, words or verdicts are pending
+``seq_err``,         in     the three sticky flags, registered in the input unit
+``cfg_err``,
+``retx_miss``
+===================  =====  ======================================================
+
+``st_busy`` is the registered OR of the three busy signals.
 
 When the verdict of check position ``j >= 2`` arrives, the output unit reports
 position ``j - 2`` as failed if check position ``j - 2``, ``j - 1`` or ``j``
