@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it. A second reading of the plan added four more
+cases (S1 to S4). Each row gives the failing case, its severity, the fix that
+the specification now carries, and the test or run that covers it. The last
+column says whether that test or run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - R1
+     - A column of pattern (0,1,2) lets the last step of a frame, whose
+       iterations wrap from (L-1, row 0) to (L+1, row 2), read a block while
+       it is still being written, and the same entering the tail pass.
+     - high
+     - Only patterns (0,2,1), (1,0,2) and (2,1,0), four columns each.
+     - Model test ``layer_walk`` for every L from 4 to 255 with the tail pass,
+       seen to fail on a (0,1,2) column; bench runs ``short`` (L = 4) and
+       ``workload`` bit-exact.
+     - no
+   * - R2
+     - The lane formed ``Q = P - R_old`` on retired edges and replaced their
+       ``R``, so a bit already sent entered its check with the wrong sign.
+     - high
+     - An edge to a retired position carries ``Q = P`` and is never written.
+     - Model test ``convergence`` (frame error rate at a stated operating
+       point) and the bench's bit-exact comparison.
+     - no
+   * - R3
+     - A gated staging register kept its state through reset; ``do_valid``
+       could stay 1; a lane gate closed on a held controller; the ports were
+       promised quiet while the synchronizer still lagged.
+     - high
+     - Gates open during reset and for ``R + D + W + 12`` cycles after the last
+       read; the reset lag (4 cycles), the minimum ``rst_n`` low time (8
+       cycles) and the loss of beats in the lag are specified.
+     - Bench runs ``reset_word``, ``reset_stall``, ``reset_traffic`` and
+       ``reset_min`` (minimum length from a random start), each with an access
+       in the first cycle after the release.
+     - no
+   * - R4
+     - Two wrong bits of position p cancel in one check of check position p
+       and show in p + 1, so p was reported good.
+     - medium
+     - Position p fails when check position p, p + 1 or p + 2 fails.
+     - Bench run ``cancel``, whose case the model test checks to pass check
+       position p and fail p.
+     - no
+   * - R5
+     - Tags repeat in every frame, so a copy of another frame matched.
+     - medium
+     - 12-bit tags with a 4-bit frame number; a copy is used only on a full
+       tag match; a miss sets ``st_retx_miss``.
+     - Bench run ``retx`` (copy held, copy evicted, same index in another
+       frame).
+     - no
+   * - R6
+     - A store read and the write of a combined copy met on a single-port
+       macro at a distance of four beats, and at any distance with gaps.
+     - low
+     - Read-to-write distance of three cycles at most; ``dm_ready`` holds a
+       beat that would meet a pending write.
+     - Bench runs ``retx`` with ``dm_valid`` gaps of 1 to 4 cycles.
+     - no
+   * - R7
+     - A packet for the next frame changed L while the current frame decoded.
+     - medium
+     - The configuration travels with its frame; a packet inside a frame is
+       discarded and sets ``st_cfg_err``.
+     - Bench run ``frames`` (different L, offset and scale back to back, a
+       packet in mid-frame).
+     - no
+   * - R8
+     - Step 0 waited for write cycles that only a running step frees, and the
+       last steps waited for the next frame.
+     - medium
+     - The input writes in every free write cycle, idle included; a step waits
+       for position k + 4 only when it lies in the frame.
+     - Bench run ``short`` (one frame of L = 4, then idle).
+     - no
+   * - R9
+     - Balancing the modem's tree to the block's clock pin puts the registers
+       one insertion delay late.
+     - high
+     - Port budgets count from the mean register arrival; the modem takes the
+       block's insertion delay from the timing abstract.
+     - Timing abstract and integration notes at hand-off.
+     - no
+   * - R10
+     - 2% of drop for the block left the modem grid short.
+     - medium
+     - 1% inside the block, 2% for the modem grid and bumps.
+     - Sign-off ``ir``.
+     - no
+   * - R11
+     - The size limit allows three times the estimate.
+     - medium
+     - None: synthesis settings alone move the count by half. The first
+       synthesis is compared with the estimate by unit.
+     - Trial-netlist cell report by unit.
+     - no
+   * - R12
+     - The goals did not bind the lane count or the two latencies.
+     - medium
+     - A goal holds the lane count between 48 and 96; R and W are shown by a
+       unit simulation and by timing on the routed design.
+     - ``make latency`` (seen to fail on a deeper pipeline) and the register
+       stage report of the routed design.
+     - no
+   * - R13
+     - With a two-rank shifter the read latency had no cycle spare.
+     - low
+     - The shifter's input rank is fed straight from the macro, which gives
+       R = 5 and W = 4.
+     - ``make latency``.
+     - no
+   * - S1
+     - In arrival-order replacement, every arrival after a long frame evicted
+       the copy that the retransmission needed next, so none combined.
+     - high
+     - Slots are FREE, PENDING, HELD or PASSED; a copy stays until its report
+       passes it or it ages out; an arrival with no free slot is not stored;
+       a combined copy is written back in place.
+     - Bench run ``retx`` and the model's store tests.
+     - no
+   * - S2
+     - A retired edge carries ``Q = P``, which holds the check's own last
+       message, so a check can flip a bit without new evidence.
+     - medium
+     - Open. The exact message needs the check's last message on each retired
+       edge, 16 more bits a check, and the record macros' single ports have
+       two cycles spare in twelve where the extra rows need three. The model
+       measures both rules.
+     - Model test ``retired_edge`` (both error rates).
+     - no
+   * - S3
+     - Resending only the failed position would be taken as the first
+       position of a frame and shift every later frame.
+     - medium
+     - A retransmission resends the whole frame in order after its packet; a
+       position out of sequence is dropped beat by beat with ``st_seq_err``.
+     - Bench run ``badtag``.
+     - no
+   * - S4
+     - After a reset in mid-position the input could not find the position
+       boundary.
+     - medium
+     - After reset the input drops data until a packet, and every frame starts
+       with a packet.
+     - Bench run ``reset_word``.
+     - no
