@@ -1,0 +1,1 @@
+# Sialkot-LDPC reference model
