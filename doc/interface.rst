@@ -148,19 +148,27 @@ or the output. The sticky flags are cleared by reset and by a taken packet with
 Reset
 -----
 
+``rst_n`` passes a two-flop synchronizer and two registered stages. Count the
+rising edges of ``clk`` from the first one that samples ``rst_n`` at 0 as edge
+1. The internal reset is asserted from edge 4, and the port registers clear at
+edge 5.
+
 =====================================  ==========================================
-Event                                  Effect
+Edge                                   Effect
 =====================================  ==========================================
-``rst_n`` falls                        the internal reset asserts 4 cycles later
-internal reset asserted                ``dm_ready``, ``do_valid``, ``arq_valid``
-                                       and every ``st_`` flag are 0; all
-                                       positions, packets and slots are cleared
-``rst_n`` rises                        the internal reset releases 4 cycles later
-first cycle after the release          ``dm_ready`` is 1 and a packet is taken
+1 to 4 after ``rst_n`` is sampled 0    a beat taken at these edges is lost
+5 after ``rst_n`` is sampled 0         ``dm_ready``, ``do_valid``,
+                                       ``arq_valid`` and every ``st_`` flag are
+                                       0 from here on; all positions, packets
+                                       and slots are cleared
+1 to 4 after ``rst_n`` is sampled 1    the ports stay at 0
+5 after ``rst_n`` is sampled 1         ``dm_ready`` rises to 1, so a packet
+                                       offered then is taken at edge 6
 =====================================  ==========================================
 
-``rst_n`` must stay low for at least 8 cycles. A beat taken in the 4 cycles
-after ``rst_n`` falls is lost with everything else in the block.
+``rst_n`` must stay low for at least 8 cycles, so that the internal reset is
+held for at least 8 edges and every pipeline, handshake and clock gate it must
+clear sees it.
 
 Shared resources
 ----------------

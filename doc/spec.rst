@@ -335,12 +335,13 @@ Reset and clocking
 ------------------
 
 There is one clock, ``clk``. ``rst_n`` is synchronized by two flops and
-distributed by two more registered stages, so the internal reset asserts 4
-cycles after ``rst_n`` falls and releases 4 cycles after it rises. Every flop
-has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous
-one. SRAM contents are not reset; the valid flags that guard them are.
-``rst_n`` must stay low for at least 8 cycles, which holds the internal reset
-for 4 cycles, longer than any handshake or pipeline it must clear.
+distributed by two more registered stages, so the internal reset asserts at the
+fourth rising edge after ``rst_n`` is first sampled low and releases at the
+fourth after it is first sampled high. The port registers follow one edge
+later (see the interface specification). Every flop has a synchronous reset or
+none, since no ASAP7 scan flop has an asynchronous one. SRAM contents are not
+reset; the valid flags that guard them are. ``rst_n`` must stay low for at
+least 8 cycles, longer than any handshake or pipeline the reset must clear.
 
 Clock gates are instances of ``clock_gate`` around ``ICGx1_ASAP7_75t_L``, with
 the test enable on ``scan_en``. They gate each group of eight lanes, the
