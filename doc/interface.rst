@@ -139,7 +139,8 @@ One report per position leaves on ``arq_valid``, in position order, with no
 back-pressure. The report of position ``p`` follows the verdict of check
 position ``p + 2``, about two window steps after its data. The last two
 positions of a frame are reported after the tail pass. ``arq_fail = 1`` when
-check position ``p``, ``p + 1`` or ``p + 2`` has a failing check.
+check position ``p``, ``p + 1`` or ``p + 2`` has a failing check. ``arq_tag`` and
+``arq_fail`` keep the last report's values until the next report.
 
 ``st_busy`` is 1 while a position or a packet is held in the input, the window
 or the output. The sticky flags are cleared by reset and by a taken packet with

@@ -214,6 +214,9 @@ def case_badtag():
     # Drop a whole position with the wrong index
     items += position_beats(5, 3, junk[3])
 
+    # Drop a whole position with the right index and another frame number
+    items += position_beats(6, 2, junk[2])
+
     # Drop one beat with another frame number in the middle of a position
     middle = position_beats(5, 2, values[2])
     stray = position_beats(6, 2, junk[2])[70]

@@ -100,6 +100,8 @@ module ldpc_dec_tb;
     bit          release_check = 1'b0;
     bit          compare_on = 1'b0;
     bit          stable_on = 1'b0;
+    bit          report_held = 1'b0;
+    logic [12:0] report_last;
     bit          dm_took = 1'b0;
     int          do_index = 0;
     int          arq_index = 0;
@@ -299,6 +301,11 @@ module ldpc_dec_tb;
             end
         end
 
+        // Check that the last report holds until the next one
+        if (compare_on && report_held && arq_valid === 1'b0 && {arq_fail, arq_tag} !== report_last)
+            report_error($sformatf("report fields changed between reports: tag %h fail %b, last tag %h fail %b",
+                                   arq_tag, arq_fail, report_last[11:0], report_last[12]));
+
         // Compare reports
         if (arq_valid === 1'b1) begin
             last_progress = cycle;
@@ -312,6 +319,8 @@ module ldpc_dec_tb;
                 if ({arq_fail, arq_tag} !== arq_mem[arq_index][12:0])
                     report_error($sformatf("report %0d: expected tag %h fail %b, got tag %h fail %b",
                                            arq_index, arq_mem[arq_index][11:0], arq_mem[arq_index][12], arq_tag, arq_fail));
+                report_last = {arq_fail, arq_tag};
+                report_held = 1'b1;
                 arq_cycle[arq_index] = cycle;
                 arq_tag_seen[arq_index] = arq_tag;
                 arq_index = arq_index + 1;
@@ -495,6 +504,7 @@ module ldpc_dec_tb;
             $display("note: %0d cycles is below the specification's minimum of 8", low_cycles);
         compare_on = 1'b0;
         stable_on = 1'b0;
+        report_held = 1'b0;
         rst_n <= 1'b0;
 
         // Check the ports from the edge that clears them to the edge that raises dm_ready
