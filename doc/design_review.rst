@@ -158,3 +158,16 @@ column says whether that test or run has been made.
        with a packet.
      - Bench run ``reset_word``.
      - no
+   * - S5
+     - All four columns of one coupling pattern inverted at one position form
+       a word of weight 768 that meets every check, because each row has four
+       edges of each pattern and a circulant maps the all-ones block to
+       itself. The model decoded the last position of a frame into such a
+       word and reported it passed (2 of 200 frames at 4.0 dB).
+     - medium
+     - Open. Twelve columns cannot be split into three odd counts, so every
+       protograph of this family has such words; the verdict cannot see
+       them. The rate of undetected positions is measured and stated in the
+       specification.
+     - Model test ``convergence`` (undetected count).
+     - yes

@@ -130,6 +130,54 @@ exclusive OR of the decisions on its edges is 1 (absent edges count 0). Check
 position ``j`` fails when any of its 576 checks fails. Position ``p`` is
 reported failed when check position ``p``, ``p + 1`` or ``p + 2`` fails.
 
+Decoding performance
+~~~~~~~~~~~~~~~~~~~~
+
+The reference model in ``model/ldpc`` follows this specification bit for bit,
+and the bench vectors in ``tests/cases`` come from it. You can repeat the
+figures below from the repository root with
+``python3 -m unittest -v model/tests/test_convergence.py``, which takes about
+25 seconds.
+
+The model sends bit 0 as +1 and bit 1 as -1 through white Gaussian noise of
+deviation ``sigma`` and gives the demapper value ``y = clip(round(4 r), -16, 15)``
+for a received sample ``r``. Eb/N0 is taken at the nominal rate 3/4, so
+``sigma = 1 / sqrt(1.5 * 10^(EbN0 / 10))``. Every frame is a first transmission
+with offset 1 and scale 2, and its data bits are random.
+
+======  =====  =======  ==  ======  =====  =======  ===============  ==========
+Eb/N0   sigma  Raw BER  L   Frames  FER    BER      Reported failed  Undetected
+======  =====  =======  ==  ======  =====  =======  ===============  ==========
+5.0 dB  0.459  0.0178   16  200     0.005  2.7e-7   0.1% of          0
+                                                    positions
+3.0 dB  0.578  0.0452   16  100     1.000  9.4e-3   97.4%            0
+======  =====  =======  ==  ======  =====  =======  ===============  ==========
+
+The decoder converges at 5.0 dB and fails at 3.0 dB. A position counts as
+undetected when it holds a wrong bit and is reported as passed.
+
+An edge to a retired position carries ``Q = P``, so the check receives its own
+last message back on that edge. The same test decodes one set of frames twice
+at 4.0 dB (``sigma = 0.515``, L = 12, 200 frames): once by this specification
+and once with the exact extrinsic message ``Q = sat127(P - R)``, where ``R`` is
+the message last written on that edge.
+
+===========================  =====  ======  ===============  ==========
+Retired edge                 FER    BER     Reported failed  Undetected
+===========================  =====  ======  ===============  ==========
+``Q = P`` (this rule)        0.115  2.9e-4  4.8%             2
+``Q = P - R`` (extrinsic)    0.070  1.6e-4  2.2%             1
+===========================  =====  ======  ===============  ==========
+
+The own message costs about 0.045 in frame error rate at this point, but it
+does not stop the decoder from converging, and the rule stays because the
+record store cannot keep the last message of every edge.
+
+Every undetected position in these runs is the last position of its frame,
+decoded with all four columns of one coupling pattern inverted. Such a word
+(weight 768) meets every check, because each row of a check position has four
+edges in each pattern, so the verdict cannot see it.
+
 Schedule
 --------
 
