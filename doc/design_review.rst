@@ -67,8 +67,9 @@ column says whether that test or run has been made.
      - A store read and the write of a combined copy met on a single-port
        macro at a distance of four beats, and at any distance with gaps.
      - low
-     - Read-to-write distance of three cycles at most; ``dm_ready`` holds a
-       beat that would meet a pending write.
+     - Read-to-write distance of two cycles, with beats entering the store
+       in order, so a read never meets a pending write on its macro (no hold
+       is needed).
      - Bench runs ``retx`` with ``dm_valid`` gaps of 1 to 4 cycles.
      - no
    * - R7

@@ -157,7 +157,7 @@ edge 5.
 =====================================  ==========================================
 Edge                                   Effect
 =====================================  ==========================================
-1 to 4 after ``rst_n`` is sampled 0    a beat taken at these edges is lost
+1 to 5 after ``rst_n`` is sampled 0    a beat taken at these edges is lost
 5 after ``rst_n`` is sampled 0         ``dm_ready``, ``do_valid``,
                                        ``arq_valid`` and every ``st_`` flag are
                                        0 from here on; all positions, packets
@@ -181,10 +181,10 @@ posterior read and write    the schedule never reads a word that is being writte
 of one word in one cycle    if both happened, the read would return the old word
 input and lane writes to    the lane write-back wins; the input writes only in
 the posterior               cycles that the schedule leaves free
-store read and write on     a beat is read three cycles at most before its
-one macro                   combined copy is written; a beat whose read would meet
-                            a pending write on its macro waits one cycle with
-                            ``dm_ready`` at 0
+store read and write on     a beat is read two cycles before its combined copy
+one macro                   is written, and beats enter the store in order, one a
+                            cycle at most, so the next read of the same macro
+                            (four beats later) always comes after the write
 record read and write on    a group's five reads and five writes take different
 one macro                   cycles; a record is read before it is written again
 report and arrival on one   the report takes effect first, then the arrival
