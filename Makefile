@@ -1,0 +1,130 @@
+# Sialkot-LDPC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN ?= ldpc_dec
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+RTL ?= $(sort $(wildcard rtl/*.v))
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+export FLOW_HOME THREADS DESIGN
+export QT_QPA_PLATFORM = offscreen
+export BUILD_DIR = $(BUILD)
+
+.PHONY: all synth floorplan pdn gpl dpl place check-floorplan clean-flow FORCE
+
+all: place
+
+# Stage keys
+# A stage runs again when the hash of its inputs changes, not when a file
+# date does, because the build folder outlives the checkout. Each key holds
+# the hash and is only rewritten when the hash differs.
+FLOW_COMMON = flow/ldpc_dec/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+SYNTH_INPUTS = flow/synth.tcl $(RTL)
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/scan.tcl $(BUILD)/1_synth.key
+PDN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/pdn.tcl $(BUILD)/2_floorplan.key
+GPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl flow/ldpc_dec/scan.tcl constraints/ldpc_dec_func.sdc $(BUILD)/3_pdn.key
+DPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl constraints/ldpc_dec_func.sdc $(BUILD)/4_gpl.key
+
+define stage_key
+	@mkdir -p $(dir $@)
+	@hash=$$( (echo "$(1)"; cat $(1)) | sha256sum | cut -c1-16); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(BUILD)/1_synth.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS))
+$(BUILD)/2_floorplan.key: $(BUILD)/1_synth.key FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS))
+$(BUILD)/3_pdn.key: $(BUILD)/2_floorplan.key FORCE
+	$(call stage_key,$(PDN_INPUTS))
+$(BUILD)/4_gpl.key: $(BUILD)/3_pdn.key FORCE
+	$(call stage_key,$(GPL_INPUTS))
+$(BUILD)/5_dpl.key: $(BUILD)/4_gpl.key FORCE
+	$(call stage_key,$(DPL_INPUTS))
+
+# Run one stage with its log
+# The console shows the flow's own progress lines and errors, the log has all.
+PROGRESS = { grep --line-buffered -E '^([a-z]|FAIL|Error|ERROR|\[ERROR)' || true; }
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "== $(1) started $$(date +%T)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(BUILD)/logs/$(1).log | $(PROGRESS); \
+	echo "== $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.key
+	$(call run_stage,1_synth,RTL_FILES="$(RTL)" SYNTH_PERIOD_PS=941 yosys -c flow/synth.tcl)
+	@cat $(BUILD)/1_synth_units.txt
+
+# Floorplan, macros, pins, taps and scan flops
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key $(BUILD)/1_synth.v
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/ldpc_dec/floorplan.tcl)
+
+# Power grid
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.key $(BUILD)/2_floorplan.odb
+	$(call run_stage,3_pdn,$(OPENROAD) flow/ldpc_dec/pdn.tcl)
+
+# Global placement and scan stitching
+gpl: $(BUILD)/4_gpl.odb
+$(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.key $(BUILD)/3_pdn.odb
+	$(call run_stage,4_gpl,PLACE_STEP=global $(OPENROAD) flow/ldpc_dec/place.tcl)
+	@cat $(BUILD)/reports/4_gpl_timing.txt | head -3
+
+# Repair and detailed placement
+dpl place: $(BUILD)/5_dpl.odb
+$(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.key $(BUILD)/4_gpl.odb
+	$(call run_stage,5_dpl,PLACE_STEP=detail $(OPENROAD) flow/ldpc_dec/place.tcl)
+	@cat $(BUILD)/reports/5_dpl_timing.txt | head -3
+
+# Floorplan and scan targets of a placed database (default: the last one built)
+CHECK_DB ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/5_dpl.odb))
+check-floorplan:
+	@test -n "$(CHECK_DB)" || { echo "no placed database to check"; exit 1; }
+	$(call run_stage,check_floorplan,CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Verification
+include tb/unit/unit.mk
+
+TB_DIR = build/tb
+TB_SOURCES = tb/ldpc_dec_tb.sv rtl/*.v tb/models/*.v
+TEST = short
+XCHECK_ARGS =
+
+.PHONY: test model-test io-units tb-run xcheck
+
+# Run every project test that needs no layout
+test: model-test unit io-units xcheck
+	@echo "make test: passed"
+
+# Reference model: code, schedule, convergence and bench vectors
+model-test:
+	python3 -m unittest discover -v -s model/tests
+
+# Input and output units against their own reference
+io-units:
+	bash tb/unit/run_io_units.sh
+
+# Build the bench with Verilator and run one entry, for example TEST="stall +seed=4"
+tb-run:
+	mkdir -p $(TB_DIR)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module ldpc_dec_tb --Mdir $(TB_DIR)/obj -o sim $(TB_SOURCES)
+	$(TB_DIR)/obj/sim $(addprefix +test=,$(firstword $(TEST))) $(wordlist 2,99,$(TEST)) +period_ns=0.941
+
+# Simulate the short case in four states; fails on an unknown control output after reset
+xcheck:
+	mkdir -p $(TB_DIR)/xcheck
+	iverilog -g2012 -s ldpc_dec_tb -o $(TB_DIR)/xcheck/sim.vvp $(TB_SOURCES)
+	timeout 600 vvp -n $(TB_DIR)/xcheck/sim.vvp +test=short +period_ns=0.941 $(XCHECK_ARGS) 2>&1 | tee $(TB_DIR)/xcheck/short.log
+	grep -qx 'BENCH PASS' $(TB_DIR)/xcheck/short.log
+	! grep -q 'BENCH FAIL' $(TB_DIR)/xcheck/short.log

@@ -1,0 +1,231 @@
+# ldpc_dec floorplan
+source flow/ldpc_dec/setup.tcl
+source flow/ldpc_dec/scan.tcl
+
+# Read the technology, cells and macros
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+
+# Read the netlist
+read_verilog $build_dir/1_synth.v
+link_design $design
+set block [ord::get_db_block]
+
+# Remove the synthesis buffers, so that repair sizes them from placement
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend synthesis_buffers [get_cells [$inst getName]]
+    }
+}
+if {[llength $synthesis_buffers]} {
+    remove_buffers {*}$synthesis_buffers
+}
+
+# Block the notch before the rows are made, so that no row enters it
+set die_box [odb::Rect]
+$die_box init 0 0 [dbu $die_size] [dbu $die_size]
+$block setDieArea $die_box
+set half $notch_corner
+set notch_keepout [expr {$half - $core_margin}]
+set notch_blockage [create_blockage -region [list $notch_keepout $notch_keepout $die_size $die_size]]
+
+# Make the die, rows and tracks
+set core_top [expr {$die_size - $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_size $die_size] \
+    -core_area [list $core_margin $core_margin $core_top $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Obstruct every routing layer over the notch
+set tech [ord::get_db_tech]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [dbu $half] [dbu $half] [dbu $die_size] [dbu $die_size]
+}
+
+# Macro origins go on the site grid in x, and on rows and M4 tracks in y
+set macro_grid_y [expr {8 * $row_height}]
+proc place_on_grid {inst x y orient} {
+    set x [expr {floor($x / $::site_width + 1e-6) * $::site_width}]
+    set y [expr {round($y / $::macro_grid_y) * $::macro_grid_y}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# Size the macros from their LEF
+foreach macro $macro_masters {
+    set master [[ord::get_db] findMaster $macro]
+    set width($macro) [microns [$master getWidth]]
+    set height($macro) [microns [$master getHeight]]
+}
+
+# Place the posterior banks
+# Banks 0 to 3 fill the lower edge of the northwest arm and banks 4 to 7 the
+# upper edge of the southeast arm. The two macros of a bank face each other
+# over a channel that holds the bank registers.
+set core_right [microns [[$block getCoreArea] xMax]]
+set core_top [microns [[$block getCoreArea] yMax]]
+set arm_width [expr {min($notch_keepout - $core_margin, $core_right - $half - $core_margin)}]
+set bank_pitch [expr {($arm_width + $macro_gap) / 4.0}]
+set bank_channel [expr {$bank_pitch - $macro_gap - 2.0 * $width(fakeregfile_128x64)}]
+foreach entry [find_macros fakeregfile_128x64 {^g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)\.u_macro$}] {
+    lassign $entry inst bank half_word
+    if {$bank < 4} {
+        set x [expr {$core_margin + $bank * $bank_pitch}]
+        set y [expr {$half + $core_margin}]
+    } else {
+        set x [expr {$half + $core_margin + ($bank - 4) * $bank_pitch}]
+        set y [expr {$half - $core_margin - $height(fakeregfile_128x64) - $macro_grid_y / 2.0}]
+    }
+    if {$half_word eq "lo"} {
+        place_on_grid $inst $x $y MY
+    } else {
+        place_on_grid $inst [expr {$x + $width(fakeregfile_128x64) + $bank_channel}] $y R0
+    }
+}
+
+# Place the combining store
+# The four store macros stand in two mirrored pairs on the west edge, beside
+# the dm_ pins, with a strip left free for the port logic.
+set store_x [expr {$core_margin + $west_strip}]
+foreach entry [find_macros fakeram_256x64 {^u_in\.u_store\.g_ram\[(\d+)\]\.u_ram\.u_macro$}] {
+    lassign $entry inst beat
+    set y [expr {$core_margin + ($beat / 2) * ($height(fakeram_256x64) + $macro_gap)}]
+    if {$beat % 2 == 0} {
+        place_on_grid $inst $store_x $y MY
+    } else {
+        place_on_grid $inst [expr {$store_x + $width(fakeram_256x64) + $bank_channel}] $y R0
+    }
+}
+set store_right [expr {$store_x + 2.0 * $width(fakeram_256x64) + $bank_channel}]
+
+# Place the check records, one beside each third of the lanes
+foreach entry [find_macros fakeram_256x128 {^u_rec\.g_ram\[(\d+)\]\.u_ram\.u_macro$}] {
+    lassign $entry inst part
+    switch $part {
+        0 {
+            set x [expr {$half - $core_margin - $width(fakeram_256x128)}]
+            set y [expr {$core_top - $height(fakeram_256x128) - $macro_grid_y / 2.0}]
+            place_on_grid $inst $x $y R0
+        }
+        1 {
+            place_on_grid $inst [expr {$store_right + $macro_gap}] $core_margin MY
+        }
+        2 {
+            place_on_grid $inst [expr {$core_right - $width(fakeram_256x128)}] $core_margin R0
+        }
+    }
+}
+
+# Check that every macro was found and placed legally
+check_macros_legal
+
+# Order the pins by edge
+# dm_ pins run down the west edge, the others east along the south edge, in
+# the order of the plan's port table and with bus bits from the top down.
+proc ordered_pins {prefixes} {
+    set names {}
+    foreach prefix $prefixes {
+        set group {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {![string match $prefix [plain_name $name]]} continue
+            set bit 0
+            regexp {^(.*)\[(\d+)\]$} [plain_name $name] -> base bit
+            lappend group [list $name [$bterm getId] $bit]
+        }
+        foreach item [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $group]] {
+            lappend names [lindex $item 0]
+        }
+    }
+    return $names
+}
+set west_pins [ordered_pins {dm_*}]
+set south_pins [ordered_pins {do_* arq_* st_* scan_en scan_in* scan_out* clk rst_n}]
+if {[llength $west_pins] + [llength $south_pins] != [llength [$block getBTerms]]} {
+    error "some ports have no edge"
+}
+
+# Place the pins on tracks
+set track_pitch 0.048
+set track_offset 0.012
+proc pin_positions {count span} {
+    lassign $span low high
+    set tracks [expr {int(($high - $low) / $::track_pitch / ($count - 1))}]
+    set positions {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend positions [expr {$low + $::track_offset + $index * $tracks * $::track_pitch}]
+    }
+    return $positions
+}
+foreach name $west_pins y [lreverse [pin_positions [llength $west_pins] $west_pin_span]] {
+    place_pin -pin_name $name -layer $pin_layer_west -location [list 0 $y] \
+        -pin_size {0.2 0.024} -force_to_die_boundary
+}
+foreach name $south_pins x [pin_positions [llength $south_pins] $south_pin_span] {
+    place_pin -pin_name $name -layer $pin_layer_south -location [list $x 0] \
+        -pin_size {0.024 0.2} -force_to_die_boundary
+}
+puts "placed [llength $west_pins] pins on the west edge and [llength $south_pins] on the south edge"
+
+# Insert taps and endcaps
+# Endcaps are taps in this kit, so short rows beside macros and at the notch
+# edges still get one.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Lower the density over the shifters at the inner corner
+# This and the fences below are soft, so that global placement keeps to them
+# and the legalizer and repair steps may still use every site.
+set corner_low [expr {$notch_keepout - $shifter_region_size}]
+create_blockage -region [list $corner_low $corner_low $notch_keepout $notch_keepout] \
+    -max_density $shifter_density -soft
+
+# Fence the gaps between macros
+# A channel that macro pins face keeps half its sites free for the hold
+# buffers that the macro inputs will need. A narrower gap between the backs
+# of two macros is closed to global placement, which leaves any sliver of
+# row there to the repair steps.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set channels 0
+set gaps 0
+foreach first $macros {
+    foreach second $macros {
+        if {[$first xMax] < [$second xMin] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+            set region [list [$first xMax] [expr {max([$first yMin], [$second yMin])}] \
+                [$second xMin] [expr {min([$first yMax], [$second yMax])}]]
+        } elseif {[$first yMax] < [$second yMin] && [$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]} {
+            set region [list [expr {max([$first xMin], [$second xMin])}] [$first yMax] \
+                [expr {min([$first xMax], [$second xMax])}] [$second yMin]]
+        } else {
+            continue
+        }
+        lassign $region x1 y1 x2 y2
+        set gap [microns [expr {min($x2 - $x1, $y2 - $y1)}]]
+        set region [lmap value $region {microns $value}]
+        if {$gap <= $macro_gap + 1.0} {
+            create_blockage -region $region -soft
+            incr gaps
+        } elseif {$gap <= $bank_channel + 1.0} {
+            create_blockage -region $region -max_density $channel_density -soft
+            incr channels
+        }
+    }
+}
+puts "fenced $channels pin channels and $gaps gaps between macros"
+
+# Replace every flop by its scan twin
+replace_scan_flops
+
+save_stage 2_floorplan

@@ -1,0 +1,66 @@
+# ldpc_dec block settings
+set design ldpc_dec
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+
+foreach file [lsort [glob flow/lib/*.tcl]] {
+    source $file
+}
+
+# Outline
+# The box is square and its northeast quarter (the notch) belongs to the
+# carrier equalizer. The first synthesis gave 14,229 um2 of cells, 15,932 um2
+# once every flop is a scan flop, so with 11,516 um2 of macros the L needs
+# 59,670 um2 at 46% and the box is 282 um.
+set die_size 282.0
+set notch_corner [expr {$die_size / 2.0}]
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# Macros
+set macro_halo 2.0
+set macro_gap [expr {2.0 * $macro_halo}]
+set west_strip 8.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer_west M4
+set pin_layer_south M5
+set west_pin_span {6.0 135.0}
+set south_pin_span {88.0 252.0}
+
+# Placement
+set place_density 0.62
+set shifter_density 45
+set shifter_region_size 45.0
+set channel_density 50
+
+# Scan
+set scan_chains 16
+set scan_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_top_layers {M8 M9}
+
+# Read the slow-corner timing views, LVT first
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram_256x64}
+foreach vt {LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
