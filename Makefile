@@ -60,7 +60,6 @@ endef
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 	$(call run_stage,1_synth,RTL_FILES="$(RTL)" SYNTH_PERIOD_PS=941 yosys -c flow/synth.tcl)
-	@cat $(BUILD)/1_synth_units.txt
 
 # Floorplan, macros, pins, taps and scan flops
 floorplan: $(BUILD)/2_floorplan.odb
@@ -76,13 +75,11 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.key $(BUILD)/2_floorplan.odb
 gpl: $(BUILD)/4_gpl.odb
 $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.key $(BUILD)/3_pdn.odb
 	$(call run_stage,4_gpl,PLACE_STEP=global $(OPENROAD) flow/ldpc_dec/place.tcl)
-	@cat $(BUILD)/reports/4_gpl_timing.txt | head -3
 
 # Repair and detailed placement
 dpl place: $(BUILD)/5_dpl.odb
 $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.key $(BUILD)/4_gpl.odb
 	$(call run_stage,5_dpl,PLACE_STEP=detail $(OPENROAD) flow/ldpc_dec/place.tcl)
-	@cat $(BUILD)/reports/5_dpl_timing.txt | head -3
 
 # Floorplan and scan targets of a placed database (default: the last one built)
 CHECK_DB ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/5_dpl.odb))

@@ -151,6 +151,7 @@ foreach unit [dict keys $counts] {
 }
 puts $report [format "%-12s %8d %8d" total $total [llength $flop_cells]]
 close $report
+puts "cells by unit:"
 puts [exec cat $out_dir/1_synth_units.txt]
 
 # write the netlist

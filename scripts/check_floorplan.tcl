@@ -121,15 +121,15 @@ if {$spill} {
 # Check the keep-outs: a hard blockage and all nine routing layers over the notch
 set hard_notch 0
 set partial 0
-set soft 0
+set closed 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    if {[$box xMin] <= $half && [$box yMin] <= $half && [$box xMax] >= $top && [$box yMax] >= $top} {
+        set hard_notch [expr {![$blockage isSoft] && [$blockage getMaxDensity] == 0}]
+    } elseif {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
         incr partial
-    } elseif {[$blockage isSoft]} {
-        incr soft
-    } elseif {[$box xMin] <= $half && [$box yMin] <= $half && [$box xMax] >= $top && [$box yMax] >= $top} {
-        set hard_notch 1
+    } else {
+        incr closed
     }
 }
 set obstructed {}
@@ -147,8 +147,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 result notch_keepout [expr {$hard_notch && ![llength $missing]}] \
     "hard blockage $hard_notch, routing obstructions missing on {$missing}"
-result density_fences [expr {$partial > 0 && $soft > 0}] \
-    "$partial partial blockages (shifters, pin channels), $soft closed gaps between macros"
+result density_fences [expr {$partial > 0 && $closed > 0}] \
+    "$partial partial blockages (shifters, pin channels), $closed closed gaps between macros"
 
 # Check the macro halos: no row and no cell within the halo of a macro
 set halo [dbu $macro_halo]
@@ -357,6 +357,33 @@ proc next_loads {net} {
     }
     return $loads
 }
+# The scan inputs and scan_out ports a net reaches through buffers and inverters
+proc scan_successors {net} {
+    set found {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach port [$net getBTerms] {
+            if {[string match scan_out* [plain_name [$port getName]]]} {
+                lappend found [plain_name [$port getName]]
+            }
+        }
+        foreach iterm [next_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $::scan_masters && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
 set chain_problems {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -369,45 +396,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length 0
     set last ""
     set ended 0
-    for {set step 0} {$step < 100000} {incr step} {
-        set next ""
-        foreach iterm [next_loads $net] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {$master in $scan_masters && $pin eq "SI"} {
-                set next $inst
-                break
-            }
-            if {[regexp {^(BUF|HB)} $master]} {
-                set next $inst
-            }
-        }
-        if {$next eq ""} {
-            foreach port [$net getBTerms] {
-                if {[plain_name [$port getName]] eq "scan_out\[$chain\]"} {
-                    set ended 1
-                }
-            }
+    while {1} {
+        set next [scan_successors $net]
+        if {[llength $next] != 1} {
+            lappend chain_problems "chain $chain forks or stops after [llength $next] ways at [plain_name $last]"
             break
         }
-        if {[[$next getMaster] getName] in $scan_masters} {
-            set name [$next getName]
-            if {![dict exists $flops $name]} {
-                break
-            }
-            if {[dict get $flops $name]} {
-                lappend chain_problems "[plain_name $name] is on two chains"
-                break
-            }
-            dict set flops $name [expr {$chain + 1}]
-            incr length
-            set last $name
-            set net [[$next findITerm QN] getNet]
-        } else {
-            set net [output_net $next]
+        set next [lindex $next 0]
+        if {$next eq "scan_out\[$chain\]"} {
+            set ended 1
+            break
         }
-        if {$net eq "NULL"} break
+        if {[string match scan_out* $next]} {
+            lappend chain_problems "chain $chain ends on $next"
+            break
+        }
+        set name [$next getName]
+        if {[dict get $flops $name]} {
+            lappend chain_problems "[plain_name $name] is on two chains"
+            break
+        }
+        dict set flops $name [expr {$chain + 1}]
+        incr length
+        set last $name
+        set net [[$next findITerm QN] getNet]
     }
     if {!$ended} {
         lappend chain_problems "chain $chain does not reach scan_out\[$chain\]"

@@ -181,17 +181,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Lower the density over the shifters at the inner corner
-# This and the fences below are soft, so that global placement keeps to them
-# and the legalizer and repair steps may still use every site.
 set corner_low [expr {$notch_keepout - $shifter_region_size}]
 create_blockage -region [list $corner_low $corner_low $notch_keepout $notch_keepout] \
-    -max_density $shifter_density -soft
+    -max_density $shifter_density
 
 # Fence the gaps between macros
 # A channel that macro pins face keeps half its sites free for the hold
 # buffers that the macro inputs will need. A narrower gap between the backs
-# of two macros is closed to global placement, which leaves any sliver of
-# row there to the repair steps.
+# of two macros is closed. These fences hold for global placement only, the
+# placement step opens them to the legalizer and the repair steps.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -202,23 +200,27 @@ set channels 0
 set gaps 0
 foreach first $macros {
     foreach second $macros {
-        if {[$first xMax] < [$second xMin] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
-            set region [list [$first xMax] [expr {max([$first yMin], [$second yMin])}] \
-                [$second xMin] [expr {min([$first yMax], [$second yMax])}]]
-        } elseif {[$first yMax] < [$second yMin] && [$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]} {
-            set region [list [expr {max([$first xMin], [$second xMin])}] [$first yMax] \
-                [expr {min([$first xMax], [$second xMax])}] [$second yMin]]
+        if {[$first xMax] < [$second xMin]} {
+            set low [expr {max([$first yMin], [$second yMin])}]
+            set high [expr {min([$first yMax], [$second yMax])}]
+            set region [list [$first xMax] $low [$second xMin] $high]
+            set gap [expr {[$second xMin] - [$first xMax]}]
+        } elseif {[$first yMax] < [$second yMin]} {
+            set low [expr {max([$first xMin], [$second xMin])}]
+            set high [expr {min([$first xMax], [$second xMax])}]
+            set region [list $low [$first yMax] $high [$second yMin]]
+            set gap [expr {[$second yMin] - [$first yMax]}]
         } else {
             continue
         }
-        lassign $region x1 y1 x2 y2
-        set gap [microns [expr {min($x2 - $x1, $y2 - $y1)}]]
+        if {$high - $low < [dbu $macro_gap]} continue
+        set gap [microns $gap]
         set region [lmap value $region {microns $value}]
         if {$gap <= $macro_gap + 1.0} {
-            create_blockage -region $region -soft
+            create_blockage -region $region
             incr gaps
         } elseif {$gap <= $bank_channel + 1.0} {
-            create_blockage -region $region -max_density $channel_density -soft
+            create_blockage -region $region -max_density $channel_density
             incr channels
         }
     }

@@ -7,7 +7,7 @@ and decodes a rate-3/4 protograph chain (coupling memory 2, 12 columns, lifting
 lanes and 23 SRAM macros. It is a flat ASAP7 block clocked at 1.0625 GHz
 (941 ps), and the modem holds four instances of it.
 
-![Placed ldpc_dec](runs/layout.png)
+![Placed ldpc_dec](runs/ldpc_dec_placed.png)
 
 This is the trial netlist: the full design, its bench and model, and the flow
 through scan and placement. It is **not signed off**: clock tree, routing, GDS
@@ -18,14 +18,26 @@ and the full sign-off run are still to come.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload` |
-| Read latency | at most 6 cycles | 5 cycles | `make latency` |
-| Write latency | at most 5 cycles | 4 cycles | `make latency` |
-| Cells | about 50,500 planned, 150,000 allowed | see below | synthesis |
-| Clock | 941 ps at SS, 0.63 V, 100 C | placed WNS, see below | placement |
-| Outline | L, northeast quarter empty | see below | floorplan |
-| SLVT share | at most 32% | see below | synthesis |
+| Read latency | at most 6 cycles | 5 cycles (simulation) | `make latency` |
+| Write latency | at most 5 cycles | 4 cycles (simulation) | `make latency` |
+| Cells | about 50,500 planned, 150,000 allowed | 100,639 synthesized, 99,082 placed | run 4, `runs/runs.rst` |
+| Clock, SS with OCV | 941 ps | placed WNS -2.3 ps, TNS -3.0 ps (ideal clock); -182.1 ps with global-route parasitics | run 4 |
+| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 47.3% placed | run 4 |
+| Routing estimate | no overflow | 17.7% of resources, overflow 0 | run 4 |
+| SLVT share | at most 32% of cells | 15.9% | run 4 |
 | Static IR drop | 1% per rail in the block | not run yet | |
-| Sign-off | SIGNOFF PASS | function groups only | CI |
+| Hold, clock tree, routing, DRC, LVS | clean | not run yet | |
+| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | CI |
+
+The cell count is about twice the plan's estimate, mostly in the lanes (750
+cells each against 240 planned), while the cell area (16,678 um2 placed) is
+close to what the plan allowed for. The outline was sized from the first
+synthesis at 46% utilization of the L (`runs/first_synthesis.rst`). Timing is
+estimated with ideal clocks: the worst paths are the controller's broadcasts
+to the 64 lanes and the forward shifter's macro select
+(`runs/placement.rst`).
+
+Figures above come from the runs named, all on the commit that adds them.
 
 ## Using it
 
