@@ -23,18 +23,17 @@ column says whether that test or run has been made.
        it is still being written, and the same entering the tail pass.
      - high
      - Only patterns (0,2,1), (1,0,2) and (2,1,0), four columns each.
-     - Model test ``layer_walk`` for every L from 4 to 255 with the tail pass,
-       seen to fail on a (0,1,2) column; bench runs ``short`` (L = 4) and
+     - Model tests ``test_no_shared_block_for_any_length`` (every L from 4 to
+       255 with the tail pass) and ``test_walk_detects_pattern_012``; bench runs ``short`` (L = 4) and
        ``workload`` bit-exact.
-     - no
+     - yes
    * - R2
      - The lane formed ``Q = P - R_old`` on retired edges and replaced their
        ``R``, so a bit already sent entered its check with the wrong sign.
      - high
      - An edge to a retired position carries ``Q = P`` and is never written.
-     - Model test ``convergence`` (frame error rate at a stated operating
-       point) and the bench's bit-exact comparison.
-     - no
+     - Model tests ``test_converges_at_5_db`` and ``test_fails_at_3_db`` and the bench's bit-exact comparison.
+     - yes
    * - R3
      - A gated staging register kept its state through reset; ``do_valid``
        could stay 1; a lane gate closed on a held controller; the ports were
@@ -43,18 +42,19 @@ column says whether that test or run has been made.
      - Gates open during reset and for ``R + D + W + 12`` cycles after the last
        read; the reset lag (4 cycles), the minimum ``rst_n`` low time (8
        cycles) and the loss of beats in the lag are specified.
-     - Bench runs ``reset_word``, ``reset_stall``, ``reset_traffic`` and
-       ``reset_min`` (minimum length from a random start), each with an access
+     - Bench runs ``reset_word``, ``reset_stall``, ``reset_decode`` and
+       ``reset_random`` (minimum length from a random start), each with an access
        in the first cycle after the release.
-     - no
+     - yes
    * - R4
      - Two wrong bits of position p cancel in one check of check position p
        and show in p + 1, so p was reported good.
      - medium
      - Position p fails when check position p, p + 1 or p + 2 fails.
-     - Bench run ``cancel``, whose case the model test checks to pass check
+     - Bench run ``cancel``, whose case the model test ``test_cancel_case``
+       checks to pass check
        position p and fail p.
-     - no
+     - yes
    * - R5
      - Tags repeat in every frame, so a copy of another frame matched.
      - medium
@@ -62,7 +62,7 @@ column says whether that test or run has been made.
        tag match; a miss sets ``st_retx_miss``.
      - Bench run ``retx`` (copy held, copy evicted, same index in another
        frame).
-     - no
+     - yes
    * - R6
      - A store read and the write of a combined copy met on a single-port
        macro at a distance of four beats, and at any distance with gaps.
@@ -71,7 +71,7 @@ column says whether that test or run has been made.
        in order, so a read never meets a pending write on its macro (no hold
        is needed).
      - Bench runs ``retx`` with ``dm_valid`` gaps of 1 to 4 cycles.
-     - no
+     - yes
    * - R7
      - A packet for the next frame changed L while the current frame decoded.
      - medium
@@ -79,7 +79,7 @@ column says whether that test or run has been made.
        discarded and sets ``st_cfg_err``.
      - Bench run ``frames`` (different L, offset and scale back to back, a
        packet in mid-frame).
-     - no
+     - yes
    * - R8
      - Step 0 waited for write cycles that only a running step frees, and the
        last steps waited for the next frame.
@@ -87,7 +87,7 @@ column says whether that test or run has been made.
      - The input writes in every free write cycle, idle included; a step waits
        for position k + 4 only when it lies in the frame.
      - Bench run ``short`` (one frame of L = 4, then idle).
-     - no
+     - yes
    * - R9
      - Balancing the modem's tree to the block's clock pin puts the registers
        one insertion delay late.
@@ -108,7 +108,7 @@ column says whether that test or run has been made.
      - None: synthesis settings alone move the count by half. The first
        synthesis is compared with the estimate by unit.
      - Trial-netlist cell report by unit.
-     - no
+     - yes
    * - R12
      - The goals did not bind the lane count or the two latencies.
      - medium
@@ -116,14 +116,14 @@ column says whether that test or run has been made.
        unit simulation and by timing on the routed design.
      - ``make latency`` (seen to fail on a deeper pipeline) and the register
        stage report of the routed design.
-     - no
+     - simulation yes, routed report no
    * - R13
      - With a two-rank shifter the read latency had no cycle spare.
      - low
      - The shifter's input rank is fed straight from the macro, which gives
        R = 5 and W = 4.
      - ``make latency``.
-     - no
+     - yes
    * - S1
      - In arrival-order replacement, every arrival after a long frame evicted
        the copy that the retransmission needed next, so none combined.
@@ -131,8 +131,9 @@ column says whether that test or run has been made.
      - Slots are FREE, PENDING, HELD or PASSED; a copy stays until its report
        passes it or it ages out; an arrival with no free slot is not stored;
        a combined copy is written back in place.
-     - Bench run ``retx`` and the model's store tests.
-     - no
+     - Bench run ``retx`` and the model tests ``test_allocation``,
+       ``test_match_by_full_tag`` and ``test_held_slot_ages_out``.
+     - yes
    * - S2
      - A retired edge carries ``Q = P``, which holds the check's own last
        message, so a check can flip a bit without new evidence.
@@ -141,8 +142,8 @@ column says whether that test or run has been made.
        edge, 16 more bits a check, and the record macros' single ports have
        two cycles spare in twelve where the extra rows need three. The model
        measures both rules.
-     - Model test ``retired_edge`` (both error rates).
-     - no
+     - Model test ``test_own_vote_against_extrinsic`` (both error rates).
+     - yes
    * - S3
      - Resending only the failed position would be taken as the first
        position of a frame and shift every later frame.
@@ -150,7 +151,7 @@ column says whether that test or run has been made.
      - A retransmission resends the whole frame in order after its packet; a
        position out of sequence is dropped beat by beat with ``st_seq_err``.
      - Bench run ``badtag``.
-     - no
+     - yes
    * - S4
      - After a reset in mid-position the input could not find the position
        boundary.
@@ -158,7 +159,7 @@ column says whether that test or run has been made.
      - After reset the input drops data until a packet, and every frame starts
        with a packet.
      - Bench run ``reset_word``.
-     - no
+     - yes
    * - S5
      - All four columns of one coupling pattern inverted at one position form
        a word of weight 768 that meets every check, because each row has four
@@ -170,5 +171,5 @@ column says whether that test or run has been made.
        protograph of this family has such words; the verdict cannot see
        them. The rate of undetected positions is measured and stated in the
        specification.
-     - Model test ``convergence`` (undetected count).
+     - Model test ``test_converges_at_5_db`` (undetected count).
      - yes

@@ -222,15 +222,15 @@ latency, ``D`` the lane's latency from its last input to its first output and
 ``W`` the write latency. Every write must land one cycle before the dependent
 read, so ``R + D + W <= 24``. The schedule has no stall and no bypass.
 
-=========================  =====================================  ==========
-Latency                    Counted from, to                       Bound
-=========================  =====================================  ==========
+=========================  ======================================  ==========
+Latency                    Counted from, to                        Bound
+=========================  ======================================  ==========
 Read ``R``                 address register edge, to the farthest  6 (plan 5)
                            lane's input register edge
 Write ``W``                lane output register edge, to the       5 (plan 4)
                            macro's write edge
 Lane ``D``                 last input, to first output             15 at most
-=========================  =====================================  ==========
+=========================  ======================================  ==========
 
 The read path has these register edges: the macro samples the address from the
 controller's register, the forward shifter's input rank is fed straight from
@@ -319,59 +319,59 @@ Internal interfaces
 The input unit hands complete posterior words to the controller, which owns
 the write port and the slots.
 
-===================  =====  ======================================================
-Signal               Dir    Meaning
-===================  =====  ======================================================
-``load_free``        ctrl   slot ``load_slot`` may take the next position; stable
-                            until ``pos_done``
-``load_slot[2:0]``   ctrl   posterior slot of the next position
-``load_req``         in     a word is waiting in ``load_word``, ``load_data``
-``load_word[5:0]``   in     word within the position, ``column * 3 + word``
-``load_data[511:0]`` in     64 posteriors in lane-position order
-``load_ack``         ctrl   the word is taken this cycle
-``pos_done``         in     the position's 36 words are all taken (one cycle)
-``pos_tag[11:0]``    in     frame number and index of that position
-``pos_len[7:0]``     in     its frame's ``L``
-``pos_offset[3:0]``  in     its frame's offset
-===================  =====  ======================================================
+====================  =====  ======================================================
+Signal                Dir    Meaning
+====================  =====  ======================================================
+``load_free``         ctrl   slot ``load_slot`` may take the next position; stable
+                             until ``pos_done``
+``load_slot[2:0]``    ctrl   posterior slot of the next position
+``load_req``          in     a word is waiting in ``load_word``, ``load_data``
+``load_word[5:0]``    in     word within the position, ``column * 3 + word``
+``load_data[511:0]``  in     64 posteriors in lane-position order
+``load_ack``          ctrl   the word is taken this cycle
+``pos_done``          in     the position's 36 words are all taken (one cycle)
+``pos_tag[11:0]``     in     frame number and index of that position
+``pos_len[7:0]``      in     its frame's ``L``
+``pos_offset[3:0]``   in     its frame's offset
+====================  =====  ======================================================
 
 The controller hands decisions and verdicts to the output unit.
 
-===================  =====  ======================================================
-Signal               Dir    Meaning
-===================  =====  ======================================================
-``out_free``         out    the decision buffer is empty; the controller does not
-                            start the last iteration of a step while it is 0
-``dec_valid``        ctrl   a final write-back word of the retiring position
-``dec_word[5:0]``    ctrl   ``column * 3 + word`` (systematic words 0 to 26 only)
-``dec_bits[63:0]``   ctrl   decisions in lane-position order
-``dec_done``         ctrl   the position's decisions are complete (one cycle)
-``dec_tag[11:0]``    ctrl   its tag
-``dec_last``         ctrl   it is the last position of its frame
-``chk_valid``        ctrl   verdict of one check position, in increasing order
-                            from 0 to ``L + 1`` within a frame
-``chk_fail``         ctrl   any of its checks failed
-``chk_frame[3:0]``   ctrl   frame number of that check position
-``chk_index[8:0]``   ctrl   check position, 0 to ``L + 1``
-===================  =====  ======================================================
+====================  =====  ======================================================
+Signal                Dir    Meaning
+====================  =====  ======================================================
+``out_free``          out    the decision buffer is empty; the controller does not
+                             start the last iteration of a step while it is 0
+``dec_valid``         ctrl   a final write-back word of the retiring position
+``dec_word[5:0]``     ctrl   ``column * 3 + word`` (systematic words 0 to 26 only)
+``dec_bits[63:0]``    ctrl   decisions in lane-position order
+``dec_done``          ctrl   the position's decisions are complete (one cycle)
+``dec_tag[11:0]``     ctrl   its tag
+``dec_last``          ctrl   it is the last position of its frame
+``chk_valid``         ctrl   verdict of one check position, in increasing order
+                             from 0 to ``L + 1`` within a frame
+``chk_fail``          ctrl   any of its checks failed
+``chk_frame[3:0]``    ctrl   frame number of that check position
+``chk_index[8:0]``    ctrl   check position, 0 to ``L + 1``
+====================  =====  ======================================================
 
 The output unit's reports also go back to the input unit, which updates the
 store's slot states from them, and every unit tells the top whether it holds
 anything.
 
-===================  =====  ======================================================
-Signal               Dir    Meaning
-===================  =====  ======================================================
-``rpt_valid``        out    a report (the same cycle as ``arq_valid``)
-``rpt_tag[11:0]``    out    tag of the reported position
-``rpt_fail``         out    the position failed
-``in_busy``          in     the input holds a beat, a word or a packet
-``win_busy``         ctrl   the window holds a position or a step is running
-``out_busy``         out    decisions, words or verdicts are pending
-``seq_err``,         in     the three sticky flags, registered in the input unit
-``cfg_err``,
-``retx_miss``
-===================  =====  ======================================================
+====================  =====  ======================================================
+Signal                Dir    Meaning
+====================  =====  ======================================================
+``rpt_valid``         out    a report (the same cycle as ``arq_valid``)
+``rpt_tag[11:0]``     out    tag of the reported position
+``rpt_fail``          out    the position failed
+``in_busy``           in     the input holds a beat, a word or a packet
+``win_busy``          ctrl   the window holds a position or a step is running
+``out_busy``          out    decisions, words or verdicts are pending
+``seq_err``,          in     the three sticky flags, registered in the input unit
+``cfg_err``, 
+``retx_miss`` 
+====================  =====  ======================================================
 
 ``st_busy`` is the registered OR of the three busy signals.
 
@@ -417,15 +417,19 @@ Figure                                   Value
 3 ``fakeram_256x128`` (16.72 x 84.0)     4,213 um2
 4 ``fakeram_256x64`` (16.72 x 42.0)      2,809 um2
 Macros                                   11,516 um2
-Cells, planned                           10,000 um2
+Cells after synthesis, with scan flops   15,932 um2
 Utilization at start                     46%
-L area                                   46,875 um2
-Bounding box                             250 x 250 um
+L area                                   59,643 um2
+Bounding box                             282 x 282 um
 =======================================  ===========
 
-``(10,000 + 11,516) / 0.46 = 46,774 um2``, and three quarters of a 250 um
-square is 46,875 um2, which gives 45.9%. The first synthesis fixes the cell
-figure, and the outline is frozen at RTL freeze.
+The plan estimated 10,000 um2 of cells (about 50,500 cells). The first
+synthesis of the full RTL gave 100,639 cells and 15,932 um2 once the flops
+were swapped to their scan twins, about twice the estimated count but only
+1.6 times the area, because the lanes map to many small gates (about 750 cells
+a lane against 240 planned). ``(15,932 + 11,516) / 0.46 = 59,670 um2``, and
+three quarters of a 282 um square is 59,643 um2, so the box is 282 x 282 um.
+The outline is frozen at RTL freeze.
 
 ===================================  ============================================
 Region                               Contents

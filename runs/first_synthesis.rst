@@ -14,20 +14,20 @@ libraries, LVT first with SLVT allowed, no adder map and ABC's speed script at
 Cells by unit
 -------------
 
-============  ======  =======  ======================  ========
-Unit          Cells   Flops    Plan (cells)            Ratio
-============  ======  =======  ======================  ========
-lanes         63,424  15,360   30,000                  2.1
-shifters      19,731   3,095    8,000                  2.5
-banks          1,256     584
-controller     3,371     617   7,000 (with records)    1.0
-records        2,699       0
-input          6,417   1,640
-store            191     187   5,500 (with output)     2.1
-output         5,039   1,874
-top               94       5
-total        102,222  23,362   50,500                  2.0
-============  ======  =======  ======================  ========
+============  ========  =======  ======================  ======
+Unit             Cells    Flops  Plan (cells)            Ratio
+============  ========  =======  ======================  ======
+lanes           63,424   15,360  30,000                  2.1
+shifters        19,731    3,095  8,000                   2.5
+banks            1,256      584
+controller       3,371      617  7,000 (with records)    1.0
+records          2,699        0
+input            6,417    1,640
+store              191      187  5,500 (with output)     2.1
+output           5,039    1,874
+top                 94        5
+total          102,222   23,362  50,500                  2.0
+============  ========  =======  ======================  ======
 
 The flop count per lane is 240, close to the plan's 230, but each lane has
 751 other cells against the plan's 240. Of the 102,222 cells, 11,469 are

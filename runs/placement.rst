@@ -77,10 +77,10 @@ failing endpoints. The 200 worst endpoints fall in two groups:
 ===========================  =====  ==========  ====================================
 Start, end                   Paths  Worst (ps)  Registers
 ===========================  =====  ==========  ====================================
-controller, lanes            221    -182.1      ``u_ctrl.upd_last``, ``upd_first``,
+controller, lanes            168    -182.1      ``u_ctrl.upd_last``, ``upd_first``,
                                                 ``edge_col``, ``old_take`` into every
                                                 lane's record and Q registers
-shifters, shifters           79     -177.0      ``u_fwd.in_sel`` into the 512
+shifters, shifters           32     -177.0      ``u_fwd.in_sel`` into the 512
                                                 ``u_fwd.mid`` registers
 ===========================  =====  ==========  ====================================
 

@@ -268,6 +268,44 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {[llength $wrong] == 0}] \
     "dm_ on the west edge ($pin_layer_west), the rest on the south edge ($pin_layer_south), [llength $wrong] wrong [lrange $wrong 0 3]"
 
+# Check the pin order along each edge against the flow's port lists
+proc expected_pins {ports} {
+    set bits [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [plain_name [$bterm getName]]
+        set base $name
+        set bit 0
+        regexp {^(.*)\[(\d+)\]$} $name -> base bit
+        dict lappend bits $base [list $name $bit]
+    }
+    set names {}
+    foreach port $ports {
+        if {[dict exists $bits $port]} {
+            foreach item [lsort -integer -decreasing -index 1 [dict get $bits $port]] {
+                lappend names [lindex $item 0]
+            }
+        }
+    }
+    return $names
+}
+set west_found {}
+set south_found {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        if {[$box xMin] == 0} {
+            lappend west_found [list [expr {-[$box yMin]}] [plain_name [$bterm getName]]]
+        } else {
+            lappend south_found [list [$box xMin] [plain_name [$bterm getName]]]
+        }
+    }
+}
+set west_order [lmap item [lsort -integer -index 0 $west_found] {lindex $item 1}]
+set south_order [lmap item [lsort -integer -index 0 $south_found] {lindex $item 1}]
+result pin_order [expr {$west_order eq [expected_pins $west_ports] && $south_order eq [expected_pins $south_ports]}] \
+    "west edge from north to south and south edge from west to east, in the flow's port order"
+
 # Check the routing layers: signals up to M7, the supply on M8 and M9
 set layer_problems {}
 if {[lindex $signal_layers end] ne "M7" || [lindex $clock_layers end] ne "M7"} {

@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so scan_out is rewired and scan_in gains loads"
+
+[[fault]]
+patch = "tests/faults/latency_read_stages.patch"
+command = "make latency"
+says = "LATENCY FAIL"

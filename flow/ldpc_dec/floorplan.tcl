@@ -33,13 +33,13 @@ $die_box init 0 0 [dbu $die_size] [dbu $die_size]
 $block setDieArea $die_box
 set half $notch_corner
 set notch_keepout [expr {$half - $core_margin}]
-set notch_blockage [create_blockage -region [list $notch_keepout $notch_keepout $die_size $die_size]]
+create_blockage -region [list $notch_keepout $notch_keepout $die_size $die_size]
 
 # Make the die, rows and tracks
-set core_top [expr {$die_size - $core_margin}]
+set core_edge [expr {$die_size - $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_size $die_size] \
-    -core_area [list $core_margin $core_margin $core_top $core_top]
+    -core_area [list $core_margin $core_margin $core_edge $core_edge]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Obstruct every routing layer over the notch
@@ -127,27 +127,28 @@ foreach entry [find_macros fakeram_256x128 {^u_rec\.g_ram\[(\d+)\]\.u_ram\.u_mac
 check_macros_legal
 
 # Order the pins by edge
-# dm_ pins run down the west edge, the others east along the south edge, in
-# the order of the plan's port table and with bus bits from the top down.
-proc ordered_pins {prefixes} {
+# dm_ pins run down the west edge and the others east along the south edge.
+proc ordered_pins {ports} {
+    set bits [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [plain_name [$bterm getName]]
+        set bit 0
+        regexp {^(.*)\[(\d+)\]$} $name -> name bit
+        dict lappend bits $name [list [$bterm getName] $bit]
+    }
     set names {}
-    foreach prefix $prefixes {
-        set group {}
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            set name [$bterm getName]
-            if {![string match $prefix [plain_name $name]]} continue
-            set bit 0
-            regexp {^(.*)\[(\d+)\]$} [plain_name $name] -> base bit
-            lappend group [list $name [$bterm getId] $bit]
+    foreach port $ports {
+        if {![dict exists $bits $port]} {
+            error "port $port is not in the netlist"
         }
-        foreach item [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $group]] {
+        foreach item [lsort -integer -decreasing -index 1 [dict get $bits $port]] {
             lappend names [lindex $item 0]
         }
     }
     return $names
 }
-set west_pins [ordered_pins {dm_*}]
-set south_pins [ordered_pins {do_* arq_* st_* scan_en scan_in* scan_out* clk rst_n}]
+set west_pins [ordered_pins $west_ports]
+set south_pins [ordered_pins $south_ports]
 if {[llength $west_pins] + [llength $south_pins] != [llength [$block getBTerms]]} {
     error "some ports have no edge"
 }

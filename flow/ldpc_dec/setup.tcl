@@ -26,7 +26,15 @@ set west_strip 8.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Pins
+# Pins, in edge order with bus bits from the top down
+set west_ports {dm_valid dm_ready dm_llr dm_tag dm_retx dm_cfg}
+set south_ports {
+    do_valid do_ready do_data do_tag do_last
+    arq_valid arq_tag arq_fail
+    st_busy st_seq_err st_cfg_err st_retx_miss
+    scan_en scan_in scan_out
+    clk rst_n
+}
 set pin_layer_west M4
 set pin_layer_south M5
 set west_pin_span {6.0 135.0}

@@ -1,0 +1,19 @@
+Floorplan check on a bad database
+=================================
+
+``scripts/check_floorplan.tcl`` holds a placed database to the floorplan and
+scan targets. To see it fail, a copy of the run 4 database had one bank macro
+(``g_bank[0].u_bank.u_ram_hi.u_macro``) moved to (200, 200) um, inside the
+notch. The check then stopped with exit code 1::
+
+    FAIL  notch_empty            1 objects in the notch {instance g_bank[0].u_bank.u_ram_hi.u_macro}
+    FAIL  macros                 23 macros, 2 problems {... is not on the northwest arm} {... is off the site grid or the M4 tracks}
+    FAIL  pin_order              west edge from north to south and south edge from west to east, in the flow's port order
+    check_floorplan: 3 checks failed
+
+On the run 4 database itself every item passed (utilization 47.3% of the L,
+16 chains of 1,460 or 1,461 flops, no scan flop off a chain).
+
+The ``pin_order`` failure on the bad copy is not explained: only a macro was
+moved, and no pin. It is listed as a possible false failure of the check and
+has not been investigated.
