@@ -69,3 +69,27 @@ under the sign-off tool.
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, review table |
 | `runs/` | run table and records |
+
+## Open items and known weaknesses
+
+- Not signed off. The clock tree, routing, GDS and the whole `signoff` run
+  are not built yet, so hold, IR drop, DRC, LVS, equivalence and gate-level
+  simulation are unchecked.
+- With global-route parasitics the placed design misses 941 ps by 182.1 ps.
+  The worst paths are the controller's broadcasts to the 64 lanes
+  (`upd_last`, `edge_col`) and the forward shifter's macro select
+  (`runs/ldpc_dec_placed_grt_timing.txt`). Both need replicated registers.
+- An edge to a retired position carries `Q = P`, which holds the check's own
+  last message. The model measures a frame error rate of 0.115 against 0.070
+  for the exact message at 4.0 dB (review item S2, open).
+- A position with all four columns of one coupling pattern inverted meets
+  every check, so the verdict cannot see it (review item S5, open). The model
+  saw it at the last position of a frame only.
+- The mutation run passes its bars, but these mutants survive: the posterior
+  and record macros' read enables stuck at 1 (they only save power), the
+  store's age limit (511 positions, far beyond a bench run), the lane's
+  initial minimum of 63 turned into 62 (no output changes), and the busy
+  terms and the controller's wait condition, whose timing the bench does not
+  pin down.
+- The floorplan check also reported `pin_order` on a copy with one macro moved
+  into the notch, where no pin had moved (`runs/floorplan_check.rst`).
