@@ -17,6 +17,8 @@ stand-in    global placement           (a)       (a)          open              
 3           detailed placement         -2.6      -3.8         open                 16,531 um2, 47.0%
 4           detailed placement         -2.3      -3.0         open  0              16,678 um2, 47.3%
 4 (GR)      same, global-route RC      -182.1    -116,050     open  0              16,678 um2, 47.3%
+5           detailed placement         -4.3      -31.2        open  0              16,668 um2, 47.3%
+5 (GR)      same, global-route RC      -162.3    -121,603     open  0              16,668 um2, 47.3%
 ==========  =========================  ========  ===========  ====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -28,9 +30,9 @@ Records
 - ``first_synthesis.rst``: cell count by unit against the plan, and the
   282 um outline derived from it.
 - ``global_placement_time.rst``: why global placement only weights nets.
-- ``placement.rst``: runs 1 to 4, the legalizer failures, the scan enable
+- ``placement.rst``: runs 1 to 5, the legalizer failures, the scan enable
   repair and the worst paths by unit.
 
 The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``
-and ``ldpc_dec_placed_congestion.txt`` are excerpts of the reports of run 4,
+and ``ldpc_dec_placed_congestion.txt`` are excerpts of the reports of run 5,
 and ``ldpc_dec_placed.png`` is its picture.

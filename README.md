@@ -20,18 +20,18 @@ and the full sign-off run are still to come.
 | Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload` |
 | Read latency | at most 6 cycles | 5 cycles (simulation) | `make latency` |
 | Write latency | at most 5 cycles | 4 cycles (simulation) | `make latency` |
-| Cells | about 50,500 planned, 150,000 allowed | 100,639 synthesized, 99,082 placed | run 4, `runs/runs.rst` |
-| Clock, SS with OCV | 941 ps | placed WNS -2.3 ps, TNS -3.0 ps (ideal clock); -182.1 ps with global-route parasitics | run 4 |
-| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 47.3% placed | run 4 |
-| Routing estimate | no overflow | 17.7% of resources, overflow 0 | run 4 |
-| SLVT share | at most 32% of cells | 15.9% | run 4 |
+| Cells | about 50,500 planned, 150,000 allowed | 100,639 synthesized, 99,044 placed | run 5, `runs/runs.rst` |
+| Clock, SS with OCV | 941 ps | placed WNS -4.3 ps, TNS -31.2 ps (ideal clock); -162.3 ps with global-route parasitics | run 5 |
+| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 47.3% placed | run 5 |
+| Routing estimate | no overflow | 17.7% of resources, overflow 0 | run 5 |
+| SLVT share | at most 32% of cells | 15.8% | run 5 |
 | Static IR drop | 1% per rail in the block | not run yet | |
 | Hold, clock tree, routing, DRC, LVS | clean | not run yet | |
 | Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | CI |
 
 The cell count is about twice the plan's estimate, mostly in the lanes (750
-cells each against 240 planned), while the cell area (16,678 um2 placed) is
-close to what the plan allowed for. The outline was sized from the first
+cells each against 240 planned), while the cell area (16,668 um2 placed) is
+1.7 times what the plan allowed for. The outline was sized from the first
 synthesis at 46% utilization of the L (`runs/first_synthesis.rst`). Timing is
 estimated with ideal clocks: the worst paths are the controller's broadcasts
 to the 64 lanes and the forward shifter's macro select
@@ -75,7 +75,7 @@ under the sign-off tool.
 - Not signed off. The clock tree, routing, GDS and the whole `signoff` run
   are not built yet, so hold, IR drop, DRC, LVS, equivalence and gate-level
   simulation are unchecked.
-- With global-route parasitics the placed design misses 941 ps by 182.1 ps.
+- With global-route parasitics the placed design misses 941 ps by 162.3 ps.
   The worst paths are the controller's broadcasts to the 64 lanes
   (`upd_last`, `edge_col`) and the forward shifter's macro select
   (`runs/ldpc_dec_placed_grt_timing.txt`). Both need replicated registers.
