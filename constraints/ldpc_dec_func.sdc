@@ -9,8 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Hold scan_en low, because the functional mode never shifts; the shift mode
-# times the scan enables at its own period
+# Hold scan_en low, because the functional mode never shifts. The shift mode
+# times the scan enables at its own period.
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation

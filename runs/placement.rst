@@ -104,10 +104,16 @@ layer at 34%. The table is in ``ldpc_dec_placed_congestion.txt``.
 What failed or was not checked
 ------------------------------
 
+Runs 1 to 5 left the 32 buffers that stitching adds (one scan_out driver and
+one scan_en buffer for each chain) without supply connections, because the
+supply check ran only after the power grid. The placement step now connects
+the supplies after stitching and after legalization and checks every supply
+pin each time. A run with that change repeated the figures of run 5 exactly.
+
 Hold was not analyzed, since the clocks are ideal until the tree is built.
 The shift mode was not timed in the flow. Its SDC passes the signoff early
 run, and the chain enables are buffered, but the chains' hold needs the
 clock tree. The placement estimate and the global-route estimate differ by
-180 ps on the broadcast nets, and which of them routing confirms is open.
+about 160 ps on the broadcast nets, and which of them routing confirms is open.
 The picture ``ldpc_dec_placed.png`` of run 5 is written by ``make dpl`` as
 ``build/ldpc_dec/reports/5_dpl.png``.

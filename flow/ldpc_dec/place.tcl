@@ -17,6 +17,8 @@ if {$place_step eq "global"} {
 
     # Stitch the scan chains in placement order
     stitch_scan_chains 10.0 $build_dir/scan_chains.txt
+    global_connect
+    check_supplies 0
     check_constraints
 
     # Report timing before any repair, so broadcast nets are still unbuffered
@@ -56,6 +58,8 @@ if {$place_step eq "detail"} {
     detailed_placement
     optimize_mirroring
     check_placement -verbose
+    global_connect
+    check_supplies 0
     check_constraints
 
     estimate_parasitics -placement

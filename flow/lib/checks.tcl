@@ -47,8 +47,9 @@ proc check_macros_legal {} {
     puts "macros are fixed, inside the core, on the grid and apart ([expr {[llength $boxes] / 2}] checked)"
 }
 
-# Stop on a supply pin or grid that does not reach the block pins
-proc check_supplies {} {
+# Stop on an unconnected supply pin and, with grid set, on a grid that does
+# not reach the block pins
+proc check_supplies {{grid 1}} {
     set block [ord::get_db_block]
     set open {}
     foreach inst [$block getInsts] {
@@ -60,6 +61,10 @@ proc check_supplies {} {
     }
     if {[llength $open]} {
         error "[llength $open] supply pins are unconnected, first [lindex $open 0]"
+    }
+    if {!$grid} {
+        puts "every supply pin is connected"
+        return
     }
     foreach net {VDD VSS} {
         if {![check_power_grid -net $net]} {
