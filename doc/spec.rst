@@ -313,6 +313,25 @@ each wrapper holding the macro as ``u_macro``. The other top-level instances
 are ``u_in``, ``u_ctrl``, ``u_fwd``, ``u_rev``, ``g_lane[n].u_lane`` and
 ``u_out``.
 
+The controls that reach every lane or every bit of the shifters are registered
+in eight equal copies (generate blocks named ``g_copy``), one for each group of
+eight lanes or 64-bit slice. The controller copies the edge mode, the edge and
+update columns, the offset, ``upd_first``, ``upd_last``, ``old_take``,
+``par_first`` and the write-back live flag. The shifters copy their select and
+rotate amounts. A single register for all 64 lanes missed the period by 130 to
+160 ps with global-route parasitics, because its net spans the lane array. The
+second reset stage has five copies in the same way: input unit, controller,
+banks, output unit, and the lane controls with the clock gate enables.
+Synthesis keeps the copies apart, since it would otherwise merge equal
+registers.
+
+The reverse shifter's input rank takes the lane word whenever a write-back is
+live and the input word in every other cycle. This equals a select on the
+controller's ``load_ack``, because the controller writes the input word only in
+the cycles in which it takes it, which are never live, and writes nothing in
+the rest. The select then stays off the input handshake, which missed the
+period by 140 ps at global route.
+
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 

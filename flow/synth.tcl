@@ -61,6 +61,18 @@ foreach type [tee -q -s result.string select -list-mod $design/c:* %M] {
 }
 puts "units kept until mapping: [llength $units]"
 
+# Keep the copies of a register apart
+# The RTL copies some broadcast registers so that each copy drives part of
+# the fanout (registers in generate blocks named g_copy). Equal registers
+# would otherwise be merged into one.
+yosys proc
+set copies [tee -q -s result.string select -list w:*g_copy* %ci1 t:\$dff %i]
+if {![llength $copies]} {
+    error "no register copies found under g_copy"
+}
+setattr -set keep 1 {*}$copies
+puts "register copies kept apart: [llength $copies]"
+
 # run the generic synthesis
 set extra_map $common_dir/lcu_kogge_stone.v
 synth -top $design -flatten -run :fine -extra-map $extra_map

@@ -34,9 +34,13 @@ module ldpc_dec (
     assign scan_out = 16'd0;
 
     // reset synchronizer and two distribution stages
-    wire rst_n_sync;
-    reg  rst_stage;
-    reg  rst;
+    // The second stage has one copy for each group of units (input,
+    // controller, banks, output, lane controls), so that no copy drives every
+    // reset flop.
+    // Synthesis keeps the copies apart (registers under g_copy).
+    wire       rst_n_sync;
+    reg        rst_stage;
+    wire [4:0] rst_copy;
 
     sync_2ff u_sync (
         .clk (clk),
@@ -46,8 +50,26 @@ module ldpc_dec (
 
     always @(posedge clk) begin
         rst_stage <= ~rst_n_sync;
-        rst <= rst_stage;
     end
+
+    genvar u;
+    generate
+        for (u = 0; u < 5; u = u + 1) begin : g_copy
+            reg rst_r;
+
+            always @(posedge clk) begin
+                rst_r <= rst_stage;
+            end
+
+            assign rst_copy[u] = rst_r;
+        end
+    endgenerate
+
+    wire rst_in = rst_copy[0];
+    wire rst = rst_copy[1];
+    wire rst_bank = rst_copy[2];
+    wire rst_out = rst_copy[3];
+    wire rst_lanes = rst_copy[4];
 
     // input unit and loading
     wire         load_free;
@@ -69,7 +91,7 @@ module ldpc_dec (
 
     in_unit u_in (
         .clk        (clk),
-        .rst        (rst),
+        .rst        (rst_in),
         .scan_en    (scan_en),
         .dm_valid   (dm_valid),
         .dm_ready   (dm_ready),
@@ -103,16 +125,16 @@ module ldpc_dec (
     wire [5:0]   wr_rot;
     wire         wr_en;
     wire [7:0]   wr_addr;
-    wire [1:0]   edge_mode;
-    wire [3:0]   edge_col;
-    wire [3:0]   upd_col;
-    wire         upd_first;
-    wire         upd_last;
-    wire [3:0]   lane_offset;
+    wire [15:0]  edge_mode;
+    wire [31:0]  edge_col;
+    wire [31:0]  upd_col;
+    wire [7:0]   upd_first;
+    wire [7:0]   upd_last;
+    wire [31:0]  lane_offset;
     wire [4:0]   old_strobe;
-    wire         old_take;
-    wire         out_live;
-    wire         par_first;
+    wire [7:0]   old_take;
+    wire [7:0]   out_live;
+    wire [7:0]   par_first;
     wire [63:0]  lane_parity;
     wire         rec_ce;
     wire         rec_we;
@@ -136,6 +158,7 @@ module ldpc_dec (
     win_ctrl u_ctrl (
         .clk         (clk),
         .rst         (rst),
+        .rst_lanes   (rst_lanes),
         .load_free   (load_free),
         .load_slot   (load_slot),
         .load_req    (load_req),
@@ -192,7 +215,7 @@ module ldpc_dec (
         for (b = 0; b < 8; b = b + 1) begin : g_bank
             post_bank u_bank (
                 .clk     (clk),
-                .rst     (rst),
+                .rst     (rst_bank),
                 .scan_en (scan_en),
                 .rd_en   (rd_en),
                 .rd_addr (rd_addr),
@@ -238,7 +261,7 @@ module ldpc_dec (
         .clk       (rev_clk),
         .lane_data (lane_out),
         .load_data (load_data),
-        .take_load (load_ack),
+        .lane_live (out_live),
         .write_rot (wr_rot),
         .bank_data (bank_write)
     );
@@ -288,17 +311,17 @@ module ldpc_dec (
             cn_lane u_lane (
                 .clk       (group_clk[n/8]),
                 .post_in   (lane_in[8*n+7:8*n]),
-                .edge_mode (edge_mode),
-                .edge_col  (edge_col),
-                .upd_col   (upd_col),
-                .upd_first (upd_first),
-                .upd_last  (upd_last),
-                .offset    (lane_offset),
+                .edge_mode (edge_mode[2*(n/8)+1:2*(n/8)]),
+                .edge_col  (edge_col[4*(n/8)+3:4*(n/8)]),
+                .upd_col   (upd_col[4*(n/8)+3:4*(n/8)]),
+                .upd_first (upd_first[n/8]),
+                .upd_last  (upd_last[n/8]),
+                .offset    (lane_offset[4*(n/8)+3:4*(n/8)]),
                 .old_data  (old_data[28*n+27:28*n]),
                 .old_load  (old_load[28*n+27:28*n]),
-                .old_take  (old_take),
-                .out_live  (out_live),
-                .par_first (par_first),
+                .old_take  (old_take[n/8]),
+                .out_live  (out_live[n/8]),
+                .par_first (par_first[n/8]),
                 .post_out  (lane_out[8*n+7:8*n]),
                 .record    (lane_record[28*n+27:28*n]),
                 .parity    (lane_parity[n])
@@ -309,7 +332,7 @@ module ldpc_dec (
     // output unit
     out_unit u_out (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (rst_out),
         .scan_en   (scan_en),
         .out_free  (out_free),
         .dec_valid (dec_valid),
@@ -340,7 +363,7 @@ module ldpc_dec (
     reg busy_q;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst_out)
             busy_q <= 1'b0;
         else
             busy_q <= in_busy | win_busy | out_busy;

@@ -2,6 +2,7 @@
 module win_ctrl (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_lanes,
 
     // position loading
     output wire        load_free,
@@ -25,16 +26,16 @@ module win_ctrl (
     output wire [7:0]  wr_addr,
 
     // lanes
-    output wire [1:0]  edge_mode,
-    output wire [3:0]  edge_col,
-    output wire [3:0]  upd_col,
-    output wire        upd_first,
-    output wire        upd_last,
-    output wire [3:0]  lane_offset,
+    output wire [15:0] edge_mode,
+    output wire [31:0] edge_col,
+    output wire [31:0] upd_col,
+    output wire [7:0]  upd_first,
+    output wire [7:0]  upd_last,
+    output wire [31:0] lane_offset,
     output wire [4:0]  old_strobe,
-    output wire        old_take,
-    output wire        out_live,
-    output wire        par_first,
+    output wire [7:0]  old_take,
+    output wire [7:0]  out_live,
+    output wire [7:0]  par_first,
     input  wire [63:0] lane_parity,
 
     // check records
@@ -244,7 +245,6 @@ module win_ctrl (
     reg [1:0]  seq_wait;
     reg [3:0]  fresh;
     reg [7:0]  frame_len;
-    reg [3:0]  frame_off;
     reg [3:0]  frame_num;
 
     // posterior slots
@@ -377,7 +377,6 @@ module win_ctrl (
     always @(posedge clk) begin
         if (issue & idle) begin
             frame_len <= slot_len[base];
-            frame_off <= slot_off[base];
             frame_num <= slot_tag[base][11:8];
         end
     end
@@ -470,20 +469,14 @@ module win_ctrl (
     // column counters, offset from the phase for each stage
     reg [3:0] look_col;
     reg [3:0] wlook_col;
-    reg [3:0] edge_col_q;
-    reg [3:0] upd_col_q;
 
     always @(posedge clk) begin
         if (rst) begin
             look_col <= 4'd2;
             wlook_col <= 4'd5;
-            edge_col_q <= 4'd7;
-            upd_col_q <= 4'd6;
         end else begin
             look_col <= next12(look_col);
             wlook_col <= next12(wlook_col);
-            edge_col_q <= next12(edge_col_q);
-            upd_col_q <= next12(upd_col_q);
         end
     end
 
@@ -537,35 +530,23 @@ module win_ctrl (
     end
 
     // edge modes reach the lanes with the posterior, five cycles after the address
-    reg [11:0] mode_line;
+    reg [9:0] mode_line;
 
     always @(posedge clk) begin
         if (rst)
-            mode_line <= 12'd0;
+            mode_line <= 10'd0;
         else
-            mode_line <= {mode_line[9:0], lk_mode};
+            mode_line <= {mode_line[7:0], lk_mode};
     end
 
     // lane stage strobes
-    reg        upd_first_q;
-    reg        upd_last_q;
-    reg        old_take_q;
     reg [4:0]  old_strobe_q;
-    reg        par_first_q;
 
     always @(posedge clk) begin
         if (rst) begin
-            upd_first_q <= 1'b0;
-            upd_last_q <= 1'b0;
-            old_take_q <= 1'b0;
             old_strobe_q <= 5'd0;
-            par_first_q <= 1'b0;
         end else begin
-            upd_first_q <= phase == 4'd5;
-            upd_last_q <= phase == 4'd4;
-            old_take_q <= phase == 4'd3;
             old_strobe_q <= {phase == 4'd10, phase == 4'd9, phase == 4'd8, phase == 4'd7, phase == 4'd6};
-            par_first_q <= phase == 4'd7;
         end
     end
 
@@ -737,11 +718,72 @@ module win_ctrl (
     // clock enables, held open through reset and until the pipeline drains
     wire any_group = gd[D_VALID] | gi[D_VALID] | gd_p1[D_VALID] | gd_p2[D_VALID] | gw[D_VALID] | gd_p3[D_VALID];
 
-    assign lane_clk_en = rst | any_group;
-    assign fwd_clk_en = rst | gd[D_VALID] | gi[D_VALID] | gd_p1[D_VALID];
-    assign rev_clk_en = rst | gw[D_VALID] | gd_p3[D_VALID] | load_req | wr1_en;
+    assign lane_clk_en = rst_lanes | any_group;
+    assign fwd_clk_en = rst_lanes | gd[D_VALID] | gi[D_VALID] | gd_p1[D_VALID];
+    assign rev_clk_en = rst_lanes | gw[D_VALID] | gd_p3[D_VALID] | load_req | wr1_en;
 
     assign win_busy = ~idle | (|busy) | (loaded != 4'd0) | any_group | hold_pending | wr1_en | wr2_en;
+
+    // Lane controls, one copy for each group of eight lanes
+    // They and the lane clock gates' enables take a reset copy of their own,
+    // since the controller's copy could not reach across the lane array in
+    // time. The live flag of a write-back also selects the reverse shifter's input
+    // for the same eight lanes. The eight copies of a register are equal by construction. Each drives
+    // the eight lanes of its group only, since one register for all 64 lanes
+    // missed the period by 130 ps at global route. Synthesis keeps the copies
+    // apart (registers under g_copy).
+    genvar g;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_copy
+            reg [1:0] mode_r;
+            reg [3:0] edge_col_r;
+            reg [3:0] upd_col_r;
+            reg       first_r;
+            reg       last_r;
+            reg       take_r;
+            reg       live_r;
+            reg       parity_r;
+            reg [3:0] offset_r;
+
+            always @(posedge clk) begin
+                if (rst_lanes) begin
+                    mode_r <= MODE_ABSENT;
+                    edge_col_r <= 4'd7;
+                    upd_col_r <= 4'd6;
+                    first_r <= 1'b0;
+                    last_r <= 1'b0;
+                    take_r <= 1'b0;
+                    live_r <= 1'b0;
+                    parity_r <= 1'b0;
+                end else begin
+                    mode_r <= mode_line[9:8];
+                    edge_col_r <= next12(edge_col_r);
+                    upd_col_r <= next12(upd_col_r);
+                    first_r <= phase == 4'd5;
+                    last_r <= phase == 4'd4;
+                    take_r <= phase == 4'd3;
+                    live_r <= wr_live;
+                    parity_r <= phase == 4'd7;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (issue & idle)
+                    offset_r <= slot_off[base];
+            end
+
+            assign edge_mode[2*g+1:2*g] = mode_r;
+            assign edge_col[4*g+3:4*g] = edge_col_r;
+            assign upd_col[4*g+3:4*g] = upd_col_r;
+            assign upd_first[g] = first_r;
+            assign upd_last[g] = last_r;
+            assign old_take[g] = take_r;
+            assign out_live[g] = live_r;
+            assign par_first[g] = parity_r;
+            assign lane_offset[4*g+3:4*g] = offset_r;
+        end
+    endgenerate
 
     // outputs
     assign load_ack = take_load;
@@ -751,16 +793,7 @@ module win_ctrl (
     assign wr_rot = wl_rot;
     assign wr_en = wr2_en;
     assign wr_addr = wr2_addr;
-    assign edge_mode = mode_line[11:10];
-    assign edge_col = edge_col_q;
-    assign upd_col = upd_col_q;
-    assign upd_first = upd_first_q;
-    assign upd_last = upd_last_q;
-    assign lane_offset = frame_off;
     assign old_strobe = old_strobe_q;
-    assign old_take = old_take_q;
-    assign out_live = wl_live;
-    assign par_first = par_first_q;
     assign rec_ce = rec_ce_q;
     assign rec_we = rec_we_q;
     assign rec_addr = rec_addr_q;

@@ -32,7 +32,7 @@ module shift_tb;
         .clk       (clk),
         .lane_data (lane_out),
         .load_data (load_data),
-        .take_load (take_load),
+        .lane_live ({8{~take_load}}),
         .write_rot (write_rot),
         .bank_data (bank_data)
     );
