@@ -139,7 +139,7 @@ module ldpc_dec (
     wire         rec_ce;
     wire         rec_we;
     wire [7:0]   rec_addr;
-    wire [4:0]   rec_row;
+    wire [14:0]  rec_row;
     wire         out_free;
     wire         dec_valid;
     wire [5:0]   dec_word;

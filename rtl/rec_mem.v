@@ -6,7 +6,7 @@ module rec_mem (
     input  wire          ce,
     input  wire          we,
     input  wire [7:0]    addr,
-    input  wire [4:0]    row,
+    input  wire [14:0]   row,
     input  wire [1791:0] records,
     input  wire [4:0]    strobe,
 
@@ -28,6 +28,7 @@ module rec_mem (
             localparam integer FIRST = (i == 0) ? 0 : (i == 1) ? 22 : 43;
             localparam integer COUNT = (i == 0) ? 22 : 21;
 
+            wire [4:0]   sel = row[5*i+4:5*i];
             wire [639:0] span;
             wire [127:0] rdata;
             wire [127:0] wdata;
@@ -35,10 +36,10 @@ module rec_mem (
             assign span[28*COUNT-1:0] = records[28*(FIRST+COUNT)-1:28*FIRST];
             assign span[639:28*COUNT] = {(640-28*COUNT){1'b0}};
 
-            // pick the row being written; the row select is one-hot
-            assign wdata = (span[127:0] & {128{row[0]}}) | (span[255:128] & {128{row[1]}})
-                         | (span[383:256] & {128{row[2]}}) | (span[511:384] & {128{row[3]}})
-                         | (span[639:512] & {128{row[4]}});
+            // pick the row being written; each macro's row select is one-hot
+            assign wdata = (span[127:0] & {128{sel[0]}}) | (span[255:128] & {128{sel[1]}})
+                         | (span[383:256] & {128{sel[2]}}) | (span[511:384] & {128{sel[3]}})
+                         | (span[639:512] & {128{sel[4]}});
 
             ram_1p256x128 u_ram (
                 .clk     (clk),

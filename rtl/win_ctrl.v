@@ -42,7 +42,7 @@ module win_ctrl (
     output wire        rec_ce,
     output wire        rec_we,
     output wire [7:0]  rec_addr,
-    output wire [4:0]  rec_row,
+    output wire [14:0] rec_row,
 
     // decisions and verdicts
     input  wire        out_free,
@@ -558,21 +558,17 @@ module win_ctrl (
     reg        rec_ce_q;
     reg        rec_we_q;
     reg [7:0]  rec_addr_q;
-    reg [4:0]  rec_row_q;
 
     always @(posedge clk) begin
         if (rst) begin
             rec_ce_q <= 1'b0;
             rec_we_q <= 1'b0;
-            rec_row_q <= 5'd0;
         end else if (rec_read_turn) begin
             rec_ce_q <= gd[D_VALID] & ~gd[D_TAIL] & ~gd[D_FRESH];
             rec_we_q <= 1'b0;
-            rec_row_q <= 5'd1 << rec_read_row;
         end else if (rec_write_turn) begin
             rec_ce_q <= gd_p2[D_VALID] & ~gd_p2[D_TAIL];
             rec_we_q <= 1'b1;
-            rec_row_q <= 5'd1 << rec_write_row;
         end else begin
             rec_ce_q <= 1'b0;
             rec_we_q <= 1'b0;
@@ -585,6 +581,29 @@ module win_ctrl (
         else
             rec_addr_q <= gd_p2[D_REC+7:D_REC] + {5'd0, rec_write_row};
     end
+
+    // Row select, one copy for each record macro
+    // Each copy drives the 640 row gates of one macro's write data. A single
+    // register for all three macros missed the period by 100 ps at global
+    // route. Synthesis keeps the copies apart (registers under g_copy_row).
+    genvar r;
+
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : g_copy_row
+            reg [4:0] row_r;
+
+            always @(posedge clk) begin
+                if (rst)
+                    row_r <= 5'd0;
+                else if (rec_read_turn)
+                    row_r <= 5'd1 << rec_read_row;
+                else if (rec_write_turn)
+                    row_r <= 5'd1 << rec_write_row;
+            end
+
+            assign rec_row[5*r+4:5*r] = row_r;
+        end
+    endgenerate
 
     // write lookup
     wire [16:0] wr_look = edge_lookup(gw[D_ROW+1:D_ROW], wlook_col, gw[D_GRP+1:D_GRP], gw[D_CP+1:D_CP],
@@ -797,7 +816,6 @@ module win_ctrl (
     assign rec_ce = rec_ce_q;
     assign rec_we = rec_we_q;
     assign rec_addr = rec_addr_q;
-    assign rec_row = rec_row_q;
     assign dec_valid = wr2_dec;
     assign dec_word = wr2_word;
     assign dec_done = dec_done_q;
