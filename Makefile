@@ -7,6 +7,7 @@ SHELL := /bin/bash
 DESIGN ?= ldpc_dec
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_HOME ?= /opt/orfs/flow
 RTL ?= $(sort $(wildcard rtl/*.v))
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
@@ -14,24 +15,29 @@ export FLOW_HOME THREADS DESIGN
 export QT_QPA_PLATFORM = offscreen
 export BUILD_DIR = $(BUILD)
 
-.PHONY: all synth floorplan pdn gpl dpl place check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn gpl dpl place cts grt route final gds check-floorplan clean-flow FORCE
 
-all: place
+all: gds
 
 # Stage keys
 # A stage runs again when the hash of its inputs changes, not when a file
 # date does, because the build folder outlives the checkout. Each key holds
-# the hash and is only rewritten when the hash differs.
+# the hash and is only rewritten when the hash differs. The build folder's
+# name stays out of the hash, so a folder can be renamed.
 FLOW_COMMON = flow/ldpc_dec/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SYNTH_INPUTS = flow/synth.tcl $(RTL)
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/scan.tcl $(BUILD)/1_synth.key
 PDN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/pdn.tcl $(BUILD)/2_floorplan.key
 GPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl flow/ldpc_dec/scan.tcl constraints/ldpc_dec_func.sdc $(BUILD)/3_pdn.key
 DPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl constraints/ldpc_dec_func.sdc $(BUILD)/4_gpl.key
+CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
+GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
+DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
+FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_route.key
 
 define stage_key
 	@mkdir -p $(dir $@)
-	@hash=$$( (echo "$(1)"; cat $(1)) | sha256sum | cut -c1-16); \
+	@hash=$$( (echo "$(subst $(BUILD)/,,$(1))"; cat $(1)) | sha256sum | cut -c1-16); \
 	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -45,6 +51,14 @@ $(BUILD)/4_gpl.key: $(BUILD)/3_pdn.key FORCE
 	$(call stage_key,$(GPL_INPUTS))
 $(BUILD)/5_dpl.key: $(BUILD)/4_gpl.key FORCE
 	$(call stage_key,$(DPL_INPUTS))
+$(BUILD)/6_cts.key: $(BUILD)/5_dpl.key FORCE
+	$(call stage_key,$(CTS_INPUTS))
+$(BUILD)/7_grt.key: $(BUILD)/6_cts.key FORCE
+	$(call stage_key,$(GRT_INPUTS))
+$(BUILD)/8_route.key: $(BUILD)/7_grt.key FORCE
+	$(call stage_key,$(DRT_INPUTS))
+$(BUILD)/9_final.key: $(BUILD)/8_route.key FORCE
+	$(call stage_key,$(FINAL_INPUTS))
 
 # Run one stage with its log
 # The console shows the flow's own progress lines and errors, the log has all.
@@ -81,6 +95,29 @@ dpl place: $(BUILD)/5_dpl.odb
 $(BUILD)/5_dpl.odb: $(BUILD)/5_dpl.key $(BUILD)/4_gpl.odb
 	$(call run_stage,5_dpl,PLACE_STEP=detail $(OPENROAD) flow/ldpc_dec/place.tcl)
 
+# Clock tree, with hold repair at both corners
+cts: $(BUILD)/6_cts.odb
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.key $(BUILD)/5_dpl.odb
+	$(call run_stage,6_cts,$(OPENROAD) flow/ldpc_dec/clock.tcl)
+
+# Global routing and repair with its parasitics
+grt: $(BUILD)/7_grt.odb
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.key $(BUILD)/6_cts.odb
+	$(call run_stage,7_grt,$(OPENROAD) flow/ldpc_dec/global_route.tcl)
+
+# Detailed routing
+route: $(BUILD)/8_route.odb
+$(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
+	$(call run_stage,8_route,$(OPENROAD) flow/ldpc_dec/detail_route.tcl)
+
+# Fill, final database and GDS
+MACRO_LEFS = fakeregfile_128x64,fakeram_256x128,fakeram_256x64
+final gds: $(BUILD)/9_final.gds
+$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_route.odb
+	$(call run_stage,9_final,$(OPENROAD) flow/ldpc_dec/final.tcl)
+	$(call run_stage,9_stream,$(PYTHON_EXE) scripts/stream_gds.py $(DESIGN) $(BUILD)/9_final.def $@.part $(MACRO_LEFS))
+	mv $@.part $@
+
 # Floorplan and scan targets of a placed database (default: the last one built)
 CHECK_DB ?= $(lastword $(wildcard $(BUILD)/4_gpl.odb $(BUILD)/5_dpl.odb))
 check-floorplan:
@@ -90,8 +127,14 @@ check-floorplan:
 clean-flow:
 	rm -rf $(BUILD)
 
+# Rebuild to GDS and run the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # Verification
 include tb/unit/unit.mk
+include scripts/checks.mk
 
 TB_DIR = build/tb
 TB_SOURCES = tb/ldpc_dec_tb.sv rtl/*.v tb/models/*.v

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ldpc_dec/1_synth.v"
-odb = "build/ldpc_dec/6_final.odb"
-gds = "build/ldpc_dec/6_final.gds"
+odb = "build/ldpc_dec/9_final.odb"
+gds = "build/ldpc_dec/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -35,26 +35,48 @@ proc replace_scan_flops {} {
     puts "replaced [llength $flops] flops by scan flops"
 }
 
-# Stitch the chains in placement order
-# The flops are walked in horizontal bands, west to east and back, and the
-# walk is cut into equal chains, chain i from scan_in[i] to scan_out[i].
-# SDFH has only QN, so each stage inverts the shifted data. Each chain gets
-# its own scan_en buffer at its centre, which keeps the enable net small
-# enough for the repair steps.
+# Stitch the chains by clock gate, then in placement order
+# The flops of each gated clock net are walked in horizontal bands, west to
+# east and back, the nets in the order of their centres, and the walk is cut
+# into equal chains, chain i from scan_in[i] to scan_out[i]. Keeping a gate's
+# flops together keeps most shift paths inside one branch of the tree, where
+# the skew is small and few need hold buffers. SDFH has only QN, so each stage
+# inverts the shifted data. Each chain gets its own scan_en buffer at its
+# centre, which keeps the enable net small enough for the repair steps.
 proc stitch_scan_chains {band_height report} {
     set block [ord::get_db_block]
     set enable [[$block findBTerm scan_en] getNet]
     set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set scan_masters [dict values $::scan_map]
-    set flops {}
+    set domains [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $scan_masters} continue
         lassign [$inst getLocation] x y
         set band [expr {int([microns $y] / $band_height)}]
         set key [expr {$band % 2 ? -$x : $x}]
-        lappend flops [list $inst $band $key]
+        set domain [[[$inst findITerm CLK] getNet] getName]
+        dict lappend domains $domain [list $inst $band $key $x $y]
     }
-    set walk [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $flops]] {lindex $item 0}]
+
+    # Order the clock nets by the bands and columns of their centres
+    set order {}
+    dict for {domain flops} $domains {
+        set x_sum 0
+        set y_sum 0
+        foreach flop $flops {
+            incr x_sum [lindex $flop 3]
+            incr y_sum [lindex $flop 4]
+        }
+        set band [expr {int([microns [expr {$y_sum / [llength $flops]}]] / 40.0)}]
+        set x [expr {$x_sum / [llength $flops]}]
+        lappend order [list $domain $band [expr {$band % 2 ? -$x : $x}]]
+    }
+    set walk {}
+    foreach item [lsort -integer -index 1 [lsort -integer -index 2 $order]] {
+        set flops [dict get $domains [lindex $item 0]]
+        lappend walk {*}[lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $flops]] {lindex $flop 0}]
+    }
+    puts "scan flops on [dict size $domains] clock nets"
     set count [llength $walk]
     set chains $::scan_chains
 

@@ -59,16 +59,32 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_top_layers {M8 M9}
 
-# Read the slow-corner timing views, LVT first
+# Read the timing views, LVT first
+# Placement reads the slow corner alone. The stages from the clock tree on
+# set flow_corners to {slow fast} before this file, to repair hold at the fast
+# corner too.
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram_256x64}
-foreach vt {LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+if {![info exists flow_corners]} {
+    set flow_corners {slow}
 }
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
+foreach corner $flow_corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    set corner_args {}
+    if {[llength $flow_corners] > 1} {
+        set corner_args [list -corner $corner]
+    }
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+        read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$corner_args $lib_dir/$macro.lib
+    }
 }

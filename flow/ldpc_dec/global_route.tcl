@@ -1,0 +1,48 @@
+# ldpc_dec global routing
+set flow_corners {slow fast}
+source flow/ldpc_dec/setup.tcl
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+
+open_stage 6_cts
+set_dont_use $dont_use
+
+# Route globally
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_macro_extension 2
+global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints constraints/ldpc_dec_func.sdc
+puts "timing at global route before repair:"
+report_timing_summary $build_dir/reports/7_grt_timing_before.txt 200
+
+# Repair with global-route parasitics
+# scan_en is released for the design repair, so that its nets are sized, and
+# for a second hold repair, which adds the shift paths through SI. Their setup
+# belongs to the slower shift clock.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_congestion_repaired.rpt
+global_connect
+check_supplies 0
+
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/reports/7_grt_timing.txt 200
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 \
+    > $build_dir/reports/7_grt_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $build_dir/reports/7_grt_hold.txt
+puts [format "hold worst slack %.1f ps" [worst_slack -min]]
+report_placement $build_dir/reports/7_grt_placement.txt
+save_stage 7_grt
