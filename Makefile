@@ -7,6 +7,7 @@ SHELL := /bin/bash
 DESIGN ?= ldpc_dec
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
+ROUTE_THREADS ?= 12
 PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_HOME ?= /opt/orfs/flow
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -15,7 +16,7 @@ export FLOW_HOME THREADS DESIGN
 export QT_QPA_PLATFORM = offscreen
 export BUILD_DIR = $(BUILD)
 
-.PHONY: all synth floorplan pdn gpl dpl place cts grt route final gds check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn gpl dpl place cts grt route eco final gds check-floorplan clean-flow FORCE
 
 all: gds
 
@@ -33,7 +34,8 @@ DPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl constraints/ldpc_dec_func.sd
 CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
 GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
 DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
-FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_route.key
+ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
+FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_eco.key
 
 define stage_key
 	@mkdir -p $(dir $@)
@@ -57,7 +59,9 @@ $(BUILD)/7_grt.key: $(BUILD)/6_cts.key FORCE
 	$(call stage_key,$(GRT_INPUTS))
 $(BUILD)/8_route.key: $(BUILD)/7_grt.key FORCE
 	$(call stage_key,$(DRT_INPUTS))
-$(BUILD)/9_final.key: $(BUILD)/8_route.key FORCE
+$(BUILD)/8_eco.key: $(BUILD)/8_route.key FORCE
+	$(call stage_key,$(ECO_INPUTS))
+$(BUILD)/9_final.key: $(BUILD)/8_eco.key FORCE
 	$(call stage_key,$(FINAL_INPUTS))
 
 # Run one stage with its log
@@ -105,15 +109,20 @@ grt: $(BUILD)/7_grt.odb
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.key $(BUILD)/6_cts.odb
 	$(call run_stage,7_grt,$(OPENROAD) flow/ldpc_dec/global_route.tcl)
 
-# Detailed routing
+# Detailed routing, on more threads than the other stages (it takes 30 GB)
 route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
-	$(call run_stage,8_route,$(OPENROAD) flow/ldpc_dec/detail_route.tcl)
+	$(call run_stage,8_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/detail_route.tcl)
+
+# Timing ECO on the routed database, with its changed nets routed again
+eco: $(BUILD)/8_eco.odb
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.key $(BUILD)/8_route.odb
+	$(call run_stage,8_eco,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/eco.tcl)
 
 # Fill, final database and GDS
 MACRO_LEFS = fakeregfile_128x64,fakeram_256x128,fakeram_256x64
 final gds: $(BUILD)/9_final.gds
-$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_route.odb
+$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_eco.odb
 	$(call run_stage,9_final,$(OPENROAD) flow/ldpc_dec/final.tcl)
 	$(call run_stage,9_stream,$(PYTHON_EXE) scripts/stream_gds.py $(DESIGN) $(BUILD)/9_final.def $@.part $(MACRO_LEFS))
 	mv $@.part $@

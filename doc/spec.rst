@@ -417,8 +417,15 @@ while the internal reset is asserted, and the lane and shifter gates stay open
 for ``R + D + W + 12`` cycles after the last read, so no register misses its
 reset or its last write.
 
-Full scan uses 16 chains of ``SDFH`` flops stitched in placement order. Their
-output is ``QN`` only, so a chain inverts. The macros' ``ce``, ``ren`` and
+The clock tree runs from the ``clk`` pin on the south edge to a root buffer
+beside the inner corner of the L, from which the branches reach both arms.
+The clock gates and the SRAM macros hang on one subtree and the ungated
+registers on another, and the two are balanced at their roots. The registers
+behind a gate take a subtree below it.
+
+Full scan uses 16 chains of ``SDFH`` flops, stitched one gated clock at a
+time and in placement order within it, so that most shift paths stay inside
+one branch of the tree. Their output is ``QN`` only, so a chain inverts. The macros' ``ce``, ``ren`` and
 ``wen`` are held off while ``scan_en`` is 1.
 
 Floorplan

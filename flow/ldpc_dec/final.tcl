@@ -1,7 +1,7 @@
 # ldpc_dec fill and final database
 source flow/ldpc_dec/setup.tcl
 
-open_stage 8_route
+open_stage 8_eco
 
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -13,3 +13,16 @@ check_supplies
 save_stage 9_final
 write_def $build_dir/9_final.def
 write_verilog $build_dir/9_final.v
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $build_dir/reports/9_final.png
+
+# Time the routed design with extracted parasitics at the slow corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints constraints/ldpc_dec_func.sdc
+report_timing_summary $build_dir/reports/9_final_timing.txt 200
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 \
+    > $build_dir/reports/9_final_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 1 > $build_dir/reports/9_final_hold.txt
+puts [format "hold worst slack at the slow corner %.1f ps" [worst_slack -min]]
+report_placement $build_dir/reports/9_final_placement.txt
