@@ -144,6 +144,7 @@ signoff:
 # Verification
 include tb/unit/unit.mk
 include scripts/checks.mk
+include tb/scan/scan.mk
 
 TB_DIR = build/tb
 TB_SOURCES = tb/ldpc_dec_tb.sv rtl/*.v tb/models/*.v
