@@ -35,7 +35,7 @@ CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl constraints/ldpc_dec_func.sd
 GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
 DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
 ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
-FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_eco.key
+FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_route.key
 
 define stage_key
 	@mkdir -p $(dir $@)
@@ -61,7 +61,7 @@ $(BUILD)/8_route.key: $(BUILD)/7_grt.key FORCE
 	$(call stage_key,$(DRT_INPUTS))
 $(BUILD)/8_eco.key: $(BUILD)/8_route.key FORCE
 	$(call stage_key,$(ECO_INPUTS))
-$(BUILD)/9_final.key: $(BUILD)/8_eco.key FORCE
+$(BUILD)/9_final.key: $(BUILD)/8_route.key FORCE
 	$(call stage_key,$(FINAL_INPUTS))
 
 # Run one stage with its log
@@ -115,6 +115,8 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
 	$(call run_stage,8_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/detail_route.tcl)
 
 # Timing ECO on the routed database, with its changed nets routed again
+# It is not yet in the chain to the GDS: its detailed routing ended with 1.6
+# million markers and ran out of memory (runs/routing.rst).
 eco: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.key $(BUILD)/8_route.odb
 	$(call run_stage,8_eco,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/eco.tcl)
@@ -122,7 +124,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.key $(BUILD)/8_route.odb
 # Fill, final database and GDS
 MACRO_LEFS = fakeregfile_128x64,fakeram_256x128,fakeram_256x64
 final gds: $(BUILD)/9_final.gds
-$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_eco.odb
+$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_route.odb
 	$(call run_stage,9_final,$(OPENROAD) flow/ldpc_dec/final.tcl)
 	$(call run_stage,9_stream,$(PYTHON_EXE) scripts/stream_gds.py $(DESIGN) $(BUILD)/9_final.def $@.part $(MACRO_LEFS))
 	mv $@.part $@

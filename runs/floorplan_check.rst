@@ -14,6 +14,14 @@ notch. The check then stopped with exit code 1::
 On the run 4 database itself every item passed (utilization 47.3% of the L,
 16 chains of 1,460 or 1,461 flops, no scan flop off a chain).
 
-The ``pin_order`` failure on the bad copy is not explained: only a macro was
-moved, and no pin. It is listed as a possible false failure of the check and
-has not been investigated.
+The ``pin_order`` failure on that copy came from its source, not from the
+moved macro. The run 4 database still had the pin order from before run 5
+changed the flow's port lists, and the check reads the lists from the current
+flow. The same fault planted in the run 13 placement (``4_gpl.odb``) fails
+only the two macro items::
+
+    FAIL  notch_empty            1 objects in the notch {instance g_bank[0].u_bank.u_ram_hi.u_macro}
+    FAIL  macros                 23 macros, 2 problems {... is not on the northwest arm} {... is off the site grid or the M4 tracks}
+    pass  pin_sides              dm_ on the west edge (M4), the rest on the south edge (M5), 0 wrong
+    pass  pin_order              west edge from north to south and south edge from west to east, in the flow's port order
+    check_floorplan: 2 checks failed

@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow on ``ldpc_dec``. Timing is setup at the SS
-corner with ideal clocks, the figure after repair at the stage reached, and
-hold is open until the clock tree is built. Overflow is global routing's on
-the placed design, and no run has been routed for DRC yet. Area is the standard cell area (taps included) and the
-utilization of the 59,643 um2 L. The records beside this file give the
-diagnosis of each run that changed something.
+corner, the flow's own figure after repair at the stage reached, with ideal
+clocks before the tree and propagated clocks after it. Hold is the worst at
+either corner, open until the tree is built. Overflow is global routing's.
+Area is the standard cell area (taps included) and the utilization of the
+59,643 um2 L. The records beside this file give the diagnosis of each run
+that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
+to global routing and 12 for detailed routing.
 
 ==========  =========================  ========  ===========  ====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold  Overflow  DRC  Area
@@ -19,6 +21,14 @@ stand-in    global placement           (a)       (a)          open              
 4 (GR)      same, global-route RC      -182.1    -116,050     open  0              16,678 um2, 47.3%
 5           detailed placement         -4.3      -31.2        open  0              16,668 um2, 47.3%
 5 (GR)      same, global-route RC      -162.3    -121,603     open  0              16,668 um2, 47.3%
+6 (GR)      detailed placement         -138.5    -14,716      open  0
+7 (GR)      detailed placement         -108.0    -8,299       open  0
+8 (GR)      detailed placement         -15.4     -69          open  0              16,748 um2, 47.4%
+8           clock tree                 -28.0     -94          -38.7                18,404 um2, 50.2%
+9           clock tree                 -27.3     -246         -46.9                17,859 um2, 49.3%
+11          clock tree                 -24.3     -388         -20.0                17,827 um2, 49.2%
+12          global routing             -24.1     -437         +0.1  0              17,993 um2, 49.5%
+13          global routing             -23.8     -111         -40.3 0              17,953 um2, 49.4%
 ==========  =========================  ========  ===========  ====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -32,6 +42,10 @@ Records
 - ``global_placement_time.rst``: why global placement only weights nets.
 - ``placement.rst``: runs 1 to 5, the legalizer failures, the scan enable
   repair and the worst paths by unit.
+- ``broadcast_copies.rst``: runs 6 to 8, the RTL copies of the broadcast
+  registers that took global-route timing from -162 to -15 ps.
+- ``clock_tree.rst``: runs 8 to 12, the tree settings, the macros' clocks and
+  the hold repair.
 
 The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``
 and ``ldpc_dec_placed_congestion.txt`` are excerpts of the reports of run 5,

@@ -1,6 +1,9 @@
 include = "signoff/ldpc_dec.limits.toml"
 design = "design.json"
 
+# 100,000 cells and 23 macros: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/ldpc_dec/1_synth.v"
 odb = "build/ldpc_dec/9_final.odb"

@@ -23,12 +23,9 @@ puts [format "hold worst slack %.1f ps" [worst_slack -min]]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 
-# Repair hold, then setup, on the extracted parasitics
+# Repair hold on the extracted parasitics
 # As in the earlier stages, hold is repaired in the functional view and then
 # with scan_en released for the shift paths.
 global_route -start_incremental
@@ -38,15 +35,16 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
-repair_timing -setup -repair_tns 100
 
-# Legalize the new and resized cells alone
+# Resize for setup without new buffers
+# Buffering needs global routes of the routed nets, which a routed database
+# no longer has (RSZ-0074), so setup is mended by sizing and threshold swaps.
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Legalize the new and resized cells
+# Neighbours are free to move, because locked ones left upsized cells
+# overlapping them (DPL-0033). Their nets are routed again below.
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved

@@ -1,7 +1,7 @@
 # ldpc_dec fill and final database
 source flow/ldpc_dec/setup.tcl
 
-open_stage 8_eco
+open_stage 8_route
 
 # Fill the rows
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
