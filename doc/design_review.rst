@@ -114,9 +114,11 @@ column says whether that test or run has been made.
      - medium
      - A goal holds the lane count between 48 and 96; R and W are shown by a
        unit simulation and by timing on the routed design.
-     - ``make latency`` (seen to fail on a deeper pipeline) and the register
-       stage report of the routed design.
-     - simulation yes, routed report no
+     - ``make latency`` (seen to fail on a deeper pipeline) and
+       ``make check-latency-timing`` on the routed design (R = 5 and W = 4
+       register stages, every stage with at least 228 ps of setup slack at
+       the slow corner, run 13).
+     - yes
    * - R13
      - With a two-rank shifter the read latency had no cycle spare.
      - low

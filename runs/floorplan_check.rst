@@ -25,3 +25,11 @@ only the two macro items::
     pass  pin_sides              dm_ on the west edge (M4), the rest on the south edge (M5), 0 wrong
     pass  pin_order              west edge from north to south and south edge from west to east, in the flow's port order
     check_floorplan: 2 checks failed
+
+On a routed database the check also reads every signal wire. A copy of the
+run 13 routed database with one net drawn on M8 fails that item::
+
+    FAIL  routing_layers         signals M2 to M7, supply pins on M9, 1 problems {probe_on_m8 routed on M8}
+
+Filler cells are left out of the utilization, which on the final database of
+run 13 is 49.4% of the L.

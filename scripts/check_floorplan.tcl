@@ -46,11 +46,13 @@ set spill 0
 
 # Check the utilization of the L
 # The outline is sized for 46% at synthesis, and repair and the clock tree
-# may add up to a fifth more.
+# may add up to a fifth more. Filler cells are left out, since they fill
+# whatever the cells leave.
 set utilization_band {40.0 56.0}
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set area [expr {double([$box getDX]) * [$box getDY]}]
     if {[[$inst getMaster] isBlock]} {
@@ -346,9 +348,12 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
-            lappend layer_problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [[$decoder getLayer] getName]
+        if {$layer in {M8 M9}} {
+            lappend layer_problems "[$net getName] routed on $layer"
             break
         }
     }

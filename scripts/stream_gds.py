@@ -48,7 +48,9 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(design).copy_tree(top)
-    output.write(gds_path)
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    output.write(gds_path, save_options)
     print(f"stream: wrote {gds_path}, macros without layout: {', '.join(macros) or 'none'}")
 
 

@@ -4,7 +4,10 @@ source flow/ldpc_dec/setup.tcl
 open_stage 8_route
 
 # Fill the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with fillers of its neighbours' threshold flavour,
+# so every flavour in use needs its own.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
