@@ -100,8 +100,9 @@ column says whether that test or run has been made.
      - 2% of drop for the block left the modem grid short.
      - medium
      - 1% inside the block, 2% for the modem grid and bumps.
-     - Sign-off ``ir``.
-     - no
+     - Sign-off ``ir``. Run 13 measured 2.99% on VSS and 2.56% on VDD, over
+       the block's 1%, so the grid must be strengthened.
+     - yes, failed
    * - R11
      - The size limit allows three times the estimate.
      - medium

@@ -29,6 +29,7 @@ stand-in    global placement           (a)       (a)          open              
 11          clock tree                 -24.3     -388         -20.0                17,827 um2, 49.2%
 12          global routing             -24.1     -437         +0.1  0              17,993 um2, 49.5%
 13          global routing             -23.8     -111         -40.3 0              17,953 um2, 49.4%
+13          routed, sign-off           -39.2     -771         -32.6 0         0    17,953 um2, 49.4%
 ==========  =========================  ========  ===========  ====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -46,7 +47,14 @@ Records
   registers that took global-route timing from -162 to -15 ps.
 - ``clock_tree.rst``: runs 8 to 12, the tree settings, the macros' clocks and
   the hold repair.
+- ``routing.rst``: run 13, detailed routing, the routed ECO's failures, fill
+  and GDS.
+- ``signoff.rst``: run 13, the first whole sign-off run.
 
-The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``
+The routed row of run 13 gives the sign-off command's figures (setup at SS,
+hold at FF, router markers). ``ldpc_dec_routed.png`` is its picture, and
+``ldpc_dec_routed_setup.txt``, ``ldpc_dec_routed_hold.txt``,
+``ldpc_dec_clock_tree.txt`` and ``ldpc_dec_latency_timing.txt`` are excerpts
+of its reports. The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``
 and ``ldpc_dec_placed_congestion.txt`` are excerpts of the reports of run 5,
 and ``ldpc_dec_placed.png`` is its picture.

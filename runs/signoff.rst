@@ -1,0 +1,58 @@
+First whole sign-off run (run 13)
+=================================
+
+``signoff run signoff/ldpc_dec.toml`` ran on the GDS and database of run 13
+(frozen RTL, routed, filled, no ECO) in 40 minutes with 8 jobs. The own
+checks of ``make signoff`` ran beside it on the same database. Every miss
+stands in ``signoff/pending``.
+
+========================  =======  ================================================
+Class                     Result   Figures
+========================  =======  ================================================
+Function                  pass     bench, gate-level simulation (24 runs on both
+                                   netlists), equivalence (23,625 registers),
+                                   coverage 99.5% lines and 99.3% branches,
+                                   mutants 86.7% and 70.0%
+Structure and crossings   pass
+Timing, setup             fail     -39.2 ps at SS on 42 endpoints, TNS -771 ps;
+                                   TT met by 128.6 ps
+Timing, hold              fail     -32.6 ps at FF and -14.0 ps at TT, 6 shift
+                                   paths in the reverse shifter, func and shift
+Clocks                    fail     clock pin slew 109 ps at TT against 60 ps (77
+                                   pins); port registers 50.0 ps from the mean
+                                   against 47.05 ps at SS (2 of 202)
+Electrical                fail     153 pins over 0.32 ns of slew at SS (worst
+                                   0.456 ns), 2 at TT, 32 at FF; one pin at
+                                   23.1 fF against 23.04 fF at FF
+Constraints               pass     sdc, constrained, exceptions
+Layout                    pass     placement, macros, grid, routing
+IR drop                   fail     2.99% on VSS, 2.56% on VDD, against 1%
+Power                     pass     229.2 mW at TT on the workload (estimate for
+                                   the SRAMs)
+Decks                     pass     DRC on 169 of 841 windows, LVS
+========================  =======  ================================================
+
+The setup paths run from the controller's ``upd_last`` copies to the lane
+records (``ldpc_dec_routed_setup.txt``). The copy of group 4 reaches its lanes
+through six BUFx24 repeaters, and a hold buffer of 112 ps sits on the launch
+net, because the same net also feeds short paths. The hold paths are shift
+paths between leaves of the reverse shifter's gated clock, whose leaf buffers
+drive 30 sinks over up to 80 um (``ldpc_dec_routed_hold.txt``). The clock
+slew misses have the same cause. Both belong to the routed ECO and to smaller
+clusters in the tree.
+
+Own checks on the same database: ``make scan-sim`` (16 chains flushed
+exactly), ``make xcheck``, ``make latency`` (R = 5, W = 4, D = 4),
+``make check-latency-timing`` (R = 5, W = 4 routed), ``make check-slvt``
+(13.9%), ``make check-clock-tree`` and ``make check-floorplan`` (49.4% of the
+L) all passed. The floorplan check first failed on this database, because it
+counted fill as cells and could not read routed wires; both were mended before
+the pass.
+
+The command's last line was::
+
+    SIGNOFF FAIL ldpc_dec (not signed off): 25 passed; failed: ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels
+
+The record check failed because ``runs/signoff.csv`` holds no figures yet. The
+pending list was written from this run's misses after it ended, so no run has
+yet judged the list itself.
