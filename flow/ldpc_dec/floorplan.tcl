@@ -126,54 +126,80 @@ foreach entry [find_macros fakeram_256x128 {^u_rec\.g_ram\[(\d+)\]\.u_ram\.u_mac
 # Check that every macro was found and placed legally
 check_macros_legal
 
-# Order the pins by edge
-# dm_ pins run down the west edge and the others east along the south edge.
-proc ordered_pins {ports} {
-    set bits [dict create]
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [plain_name [$bterm getName]]
-        set bit 0
-        regexp {^(.*)\[(\d+)\]$} $name -> name bit
-        dict lappend bits $name [list [$bterm getName] $bit]
-    }
-    set names {}
-    foreach port $ports {
-        if {![dict exists $bits $port]} {
-            error "port $port is not in the netlist"
-        }
-        foreach item [lsort -integer -decreasing -index 1 [dict get $bits $port]] {
-            lappend names [lindex $item 0]
-        }
-    }
-    return $names
+# Check the pin table against the netlist
+set ports {}
+foreach bterm [$block getBTerms] {
+    dict set ports [plain_name [$bterm getName]] $bterm
 }
-set west_pins [ordered_pins $west_ports]
-set south_pins [ordered_pins $south_ports]
-if {[llength $west_pins] + [llength $south_pins] != [llength [$block getBTerms]]} {
-    error "some ports have no edge"
+set pins [pin_table_bits $pin_rows]
+set listed [dict create]
+foreach pin $pins {
+    set name [lindex $pin 0]
+    if {[dict exists $listed $name]} {
+        error "$pin_file: $name is listed twice"
+    }
+    if {![dict exists $ports $name]} {
+        error "$pin_file: $name is not a port of $design"
+    }
+    dict set listed $name 1
+}
+set missing [lmap name [dict keys $ports] {
+    if {[dict exists $listed $name]} continue
+    set name
+}]
+if {[llength $missing]} {
+    error "$pin_file: [llength $missing] ports have no row, first [lrange $missing 0 3]"
 }
 
-# Place the pins on tracks
-set track_pitch 0.048
-set track_offset 0.012
-proc pin_positions {count span} {
-    lassign $span low high
-    set tracks [expr {int(($high - $low) / $::track_pitch / ($count - 1))}]
-    set positions {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend positions [expr {$low + $::track_offset + $index * $tracks * $::track_pitch}]
+# Check that no two pins share a track
+set pitch_pins [dict create]
+foreach pin $pins {
+    lassign $pin name edge layer position
+    dict lappend pitch_pins "$edge $layer" [list $name $position]
+}
+dict for {key entries} $pitch_pins {
+    lassign $key edge layer
+    set pitch [microns [[$tech findLayer $layer] getPitch]]
+    set entries [lsort -real -index 1 $entries]
+    foreach first [lrange $entries 0 end-1] second [lrange $entries 1 end] {
+        set gap [expr {[lindex $second 1] - [lindex $first 1]}]
+        if {$gap < $pitch - 1e-6} {
+            error "$pin_file: [lindex $first 0] and [lindex $second 0] are [format %.3f $gap] um apart on the $edge edge, less than the $layer pitch of $pitch um"
+        }
     }
-    return $positions
 }
-foreach name $west_pins y [lreverse [pin_positions [llength $west_pins] $west_pin_span]] {
-    place_pin -pin_name $name -layer $pin_layer_west -location [list 0 $y] \
-        -pin_size {0.2 0.024} -force_to_die_boundary
+
+# Check that positions follow the order
+# The west edge runs from its north end and the south edge from its west end.
+set last_pin [dict create]
+foreach pin $pins {
+    lassign $pin name edge layer position
+    set along [expr {$edge eq "west" ? -$position : $position}]
+    if {[dict exists $last_pin $edge]} {
+        lassign [dict get $last_pin $edge] last_name last_along
+        if {$along <= $last_along} {
+            error "$pin_file: $name at $position um comes after $last_name in the $edge edge order"
+        }
+    }
+    dict set last_pin $edge [list $name $along]
 }
-foreach name $south_pins x [pin_positions [llength $south_pins] $south_pin_span] {
-    place_pin -pin_name $name -layer $pin_layer_south -location [list $x 0] \
-        -pin_size {0.024 0.2} -force_to_die_boundary
+# Place the pins and check that none was moved to a track
+foreach pin $pins {
+    lassign $pin name edge layer position
+    if {$edge eq "west"} {
+        place_pin -pin_name $name -layer $layer -location [list 0 $position] \
+            -pin_size {0.2 0.024} -force_to_die_boundary
+    } else {
+        place_pin -pin_name $name -layer $layer -location [list $position 0] \
+            -pin_size {0.024 0.2} -force_to_die_boundary
+    }
+    set box [lindex [[lindex [[dict get $ports $name] getBPins] 0] getBoxes] 0]
+    set centre [expr {$edge eq "west" ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    if {$centre != 2 * [dbu $position]} {
+        error "$pin_file: $name at $position um is off the $layer tracks, placed at [microns [expr {$centre / 2}]] um"
+    }
 }
-puts "placed [llength $west_pins] pins on the west edge and [llength $south_pins] on the south edge"
+puts "placed [llength $pins] pins from [file tail $pin_file]"
 
 # Insert taps and endcaps
 # Endcaps are taps in this kit, so short rows beside macros and at the notch

@@ -26,19 +26,20 @@ set west_strip 8.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Pins, in edge order with bus bits from the top down
-set west_ports {dm_valid dm_ready dm_llr dm_tag dm_retx dm_cfg}
-set south_ports {
-    do_valid do_ready do_data do_tag do_last
-    arq_valid arq_tag arq_fail
-    st_busy st_seq_err st_cfg_err st_retx_miss
-    scan_en scan_in scan_out
-    clk rst_n
+# Pins
+# The pin table places every pin. The port lists and layers by edge are
+# taken from it for the floorplan check.
+set pin_file constraints/ldpc_dec_pins.csv
+set pin_rows [read_pin_table $pin_file]
+foreach edge {west south} {
+    set ${edge}_ports {}
+    foreach row $pin_rows {
+        if {[dict get $row edge] eq $edge} {
+            lappend ${edge}_ports [dict get $row port]
+            set pin_layer_$edge [dict get $row layer]
+        }
+    }
 }
-set pin_layer_west M4
-set pin_layer_south M5
-set west_pin_span {6.0 135.0}
-set south_pin_span {88.0 252.0}
 
 # Placement
 set place_density 0.62
