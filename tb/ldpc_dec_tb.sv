@@ -71,6 +71,7 @@ module ldpc_dec_tb;
     // Run settings
     string test = "";
     string case_name = "";
+    string next_case = "";
     string case_dir = "tests/cases";
     real   period_ns = 0.941;
     real   drive_delay = 0.235;
@@ -80,6 +81,10 @@ module ldpc_dec_tb;
     int    reset_low = 8;
     int    max_cycles = 400000;
     bit    garbage_idle = 1'b1;
+    int    pause_beat = -1;
+    int    pause_cycles = 0;
+    bit    last_hold = 1'b0;
+    int    last_hold_cycles = 0;
     int    ready_mode = READY_HIGH;
 
     // Expected vectors
@@ -274,6 +279,10 @@ module ldpc_dec_tb;
                 report_error($sformatf("dm_ready is %b in the first cycle after the reset release", dm_ready));
         end
 
+        // Check that st_busy covers a word waiting at the output
+        if (compare_on && do_valid === 1'b1 && st_busy !== 1'b1)
+            report_error("st_busy is 0 while a decoded word is offered");
+
         // Check that an offered word holds until taken
         if (stable_on && held) begin
             if (do_valid !== 1'b1)
@@ -393,6 +402,10 @@ module ldpc_dec_tb;
                     clear_until = cycle + 16;
                 last_progress = cycle;
                 gap_left = pick_gap();
+                if (!beat_is_cfg && data_beats_taken == pause_beat) begin
+                    gap_left = pause_cycles;
+                    $display("cycle %0d: input paused for %0d cycles after %0d data beats", cycle, pause_cycles, data_beats_taken);
+                end
             end
 
             // Offer the next beat, a gap or a wait
@@ -456,6 +469,16 @@ module ldpc_dec_tb;
     task automatic ready_step();
         if (garbage_all)
             return;
+
+        // Hold the last position's words until the window has sent every report and gone idle
+        if (last_hold && compare_on && do_index >= do_count - WORDS_PER_POSITION && do_index < do_count) begin
+            if (arq_index >= arq_count)
+                last_hold_cycles = last_hold_cycles + 1;
+            if (last_hold_cycles < 200) begin
+                do_ready <= 1'b0;
+                return;
+            end
+        end
         if (ready_mode == READY_HIGH)
             do_ready <= 1'b1;
         else if (ready_mode == READY_LOW)
@@ -631,11 +654,19 @@ module ldpc_dec_tb;
             case_name = "workload";
             garbage_idle = 1'b0;
         end
-        else if (test == "short" || test == "frames" || test == "retx" || test == "cancel" || test == "badtag")
+        else if (test == "short" || test == "retx" || test == "cancel" || test == "badtag")
             case_name = test;
+        else if (test == "frames") begin
+            // Stop the input inside position 6 of frame 4, so that the window waits for it
+            case_name = "frames";
+            pause_beat = 5 * 144 + 6 * 144 + 70;
+            pause_cycles = 6000;
+            next_case = "offsets";
+        end
         else if (test == "stall") begin
             case_name = "stall";
             ready_mode = READY_RANDOM;
+            last_hold = 1'b1;
         end
         else if (test == "reset_word" || test == "reset_stall" || test == "reset_decode" || test == "reset_random")
             case_name = "reset";
@@ -709,6 +740,16 @@ module ldpc_dec_tb;
         // Play and check the case
         start_play();
         finish_case();
+
+        // Play a second case once the first has finished
+        if (next_case != "") begin
+            case_name = next_case;
+            $display("cycle %0d: case %s follows", cycle, case_name);
+            load_case();
+            pause_beat = -1;
+            start_play();
+            finish_case();
+        end
         if (test == "workload")
             report_figures();
         if (errors > 0)

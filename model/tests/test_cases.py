@@ -6,8 +6,10 @@ import tempfile
 import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "tb"))
 
 import gen_cases  # noqa: E402
+import offsets_case  # noqa: E402
 from ldpc.ports import PortModel, Wait, item_from_line  # noqa: E402
 
 CASES = gen_cases.ROOT / "tests" / "cases"
@@ -37,8 +39,21 @@ class Vectors(unittest.TestCase):
                     self.assertTrue(committed.exists(), f"{committed} is missing")
                     self.assertEqual(path.read_bytes(), committed.read_bytes(), f"{path.name} differs")
 
+    def test_offsets_script_reproduces_its_files(self):
+        name = offsets_case.NAME
+        print(f"\nregenerate {name} with its own script and compare byte for byte", flush=True)
+        items, model = offsets_case.build()
+        lines = dict(zip(KINDS, ([i.line() for i in items],) + gen_cases.outputs(model)))
+        with tempfile.TemporaryDirectory() as folder:
+            for kind in KINDS:
+                path = pathlib.Path(folder) / f"{name}.{kind}.hex"
+                gen_cases.write(path, gen_cases.WIDTHS[kind], lines[kind])
+                committed = CASES / path.name
+                self.assertTrue(committed.exists(), f"{committed} is missing")
+                self.assertEqual(path.read_bytes(), committed.read_bytes(), f"{path.name} differs")
+
     def test_files_replay_through_the_model(self):
-        for name in gen_cases.CASES:
+        for name in list(gen_cases.CASES) + [offsets_case.NAME]:
             lines = {kind: read(CASES / f"{name}.{kind}.hex", gen_cases.WIDTHS[kind]) for kind in KINDS}
             model = PortModel().run([item_from_line(line) for line in lines["in"]])
             print(

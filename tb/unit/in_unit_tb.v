@@ -680,6 +680,7 @@ module in_unit_tb;
     reg     retransmit;
     integer p;
     integer start_cycle;
+    integer held_slot;
     integer stall_cycles;
     integer taken_beats;
 
@@ -986,24 +987,29 @@ module in_unit_tb;
         ack_percent = 100;
         free_hold_max = 0;
 
-        // A HELD slot frees after 511 further positions. Slot 0 is aged 3
-        // after frame 13, so frames of 255 and 250 positions take it to 508.
-        phase("age limit of a HELD slot");
+        // A HELD slot frees after 511 further positions. Frame 13 leaves all
+        // seven slots HELD, slot s aged 6 - s, and frames of 255 and 247
+        // positions, which find no slot, take slot 0 to 508. The slots then
+        // expire one position apart, so each one's limit is seen.
+        phase("age limit of every HELD slot");
         do_reset(4);
         minus16_percent = 0;
-        send_frame(4'd13, 8'd4, 4'd0, 2'd0, 1'b0, 0);
-        report_frame(4'd13, 4, 4'b0001);
+        send_frame(4'd13, 8'd7, 4'd0, 2'd0, 1'b0, 0);
+        report_frame(4'd13, 7, 7'b1111111);
         start_cycle = cycle;
         send_frame(4'd14, 8'd255, 4'd0, 2'd0, 1'b0, 0);
         $display("in_unit_tb: slot 0 age %0d, %0d beats in %0d cycles", dut_age[0], 255 * 144 + 1, cycle - start_cycle);
         if (cycle - start_cycle > 255 * 146)
             fail("input does not take a beat every cycle");
-        send_frame(4'd15, 8'd250, 4'd0, 2'd0, 1'b0, 0);
+        send_frame(4'd15, 8'd247, 4'd0, 2'd0, 1'b0, 0);
         expect_idle;
-        $display("in_unit_tb: slot 0 age %0d", dut_age[0]);
-        if (dut_age[0] != 9'd508)
-            fail("slot 0 age not 508");
-        send_packet(8'd4, 4'd0, 2'd0, 1'b0);
+        $display("in_unit_tb: slot ages %0d %0d %0d %0d %0d %0d %0d", dut_age[0], dut_age[1], dut_age[2],
+                 dut_age[3], dut_age[4], dut_age[5], dut_age[6]);
+        if (dut_age[0] != 9'd508 || dut_age[6] != 9'd502)
+            fail("slot ages not 508 to 502");
+
+        // Age slot 0 to 510 with positions 0 and 1, then free it with position 2
+        send_packet(8'd10, 4'd0, 2'd0, 1'b0);
         send_position(make_tag(0, 0), 1'b0, 0);
         send_position(make_tag(0, 1), 1'b0, 0);
         drain;
@@ -1011,9 +1017,17 @@ module in_unit_tb;
         send_position(make_tag(0, 2), 1'b0, 0);
         drain;
         expect_slot(0, FREE, 12'd0);
-        send_position(make_tag(0, 3), 1'b0, 1);
+        expect_slot(1, HELD, make_tag(13, 1));
+
+        // Fill each slot with the position after the one that freed it
+        for (held_slot = 0; held_slot < 7; held_slot = held_slot + 1) begin
+            send_position(make_tag(0, 3 + held_slot), 1'b0, (held_slot == 0) ? 1 : 0);
+            drain;
+            expect_slot(held_slot, PENDING, make_tag(0, 3 + held_slot));
+            if (held_slot < 6)
+                expect_slot(held_slot + 1, FREE, 12'd0);
+        end
         expect_idle;
-        expect_slot(0, PENDING, make_tag(0, 3));
 
         phase("done");
         $display("in_unit_tb: %0d positions, %0d combined, %0d not stored, %0d words and %0d positions checked, read-to-write distance %0d",

@@ -226,6 +226,15 @@ module out_unit_tb;
             fail("out_free set while a position is held");
     end
 
+    // Check that out_busy follows out_free at 0 one cycle later
+    reg held_before = 1'b0;
+
+    always @(negedge clk) begin
+        if (!rst && held_before && out_busy !== 1'b1)
+            fail("out_busy clear while a position is held");
+        held_before = !rst && out_free === 1'b0;
+    end
+
     // verdicts
 
     reg [11:0] report_tag_fifo  [0:511];

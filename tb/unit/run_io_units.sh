@@ -5,7 +5,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=${BUILD_DIR:-$root/build/edge}
+# Use a folder variable of its own, because the top Makefile exports BUILD_DIR for the flow database
+build=${UNIT_BUILD_DIR:-$root/build/edge}
 models=$root/tb/models
 seed=${SEED:-1}
 benches=${*:-in_unit_tb out_unit_tb}

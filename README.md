@@ -133,15 +133,16 @@ Every sign-off miss of run 13 stands in `signoff/pending` with its figure.
   saw it at the last position of a frame only.
 - The timing abstract and integration notes for the modem (review item R9)
   are not written yet.
-- Mutants pass their bars (86.7% of all, 70.0% of control, at the bar), but
-  these survive and need better tests: the posterior and record macros' read
-  enables stuck at 1 (they only save power), the store's age limit (511
-  positions, far beyond a bench run), the lane's initial minimum of 63 turned
-  into 62, the reverse shifter gate's enable term `gd_p3`, the output unit's
-  busy terms, the controller's `|busy` and wait condition, and the load
-  condition of one copy of the frame offset (`g_copy[0].offset_r`), which the
-  bench does not catch because the offset changes only between frames that
-  never share the window in its runs.
+- Mutants pass their bars, and three of the drawn ones survive the bench.
+  The store's age limit (slot 1's 511 turned into 507) shows only when a
+  failed position's copy has aged past 507 positions, far beyond a bench run,
+  and the input unit's bench (`in_unit_tb`) catches it. The reverse shifter
+  gate's enable term `gd_p3` and the `|busy` term of the controller's
+  `win_busy` change no output. `gd_p3` alone holds the gate open only in the
+  ten cycles after the last group before a pause, whose columns 10 and 11 are
+  never live, so neither a write-back nor an input word passes the shifter
+  then. A busy slot always comes with a running step, a loaded position or a
+  group in the pipeline, which the other terms of `win_busy` already cover.
 - The sign-off DRC ran on 169 of the die's 841 windows (the command's own
   sampling), and 97,144 markers in rules that stock blocks also break are not
   judged. The SRAM macros have no layout and are black boxes in DRC and LVS.
