@@ -75,3 +75,77 @@ What is open: the lane groups still spread over about 125 ps at the slow
 corner, since each gate drives 1,920 flops, and the port registers lie 46 ps
 from the mean, next to the 47 ps that the specification's port-skew rule
 allows. One gate for each pair of lanes would shorten those subtrees.
+
+Run 14
+------
+
+Run 13's routed tree missed the sign-off's clock checks::
+
+    slew/func/TT           109.47 ps (at most 60), g_lane[22].u_lane.q_line[92]_reg/CLK; 77 of 23625 pins over
+    port_skew/func/SS/clk  0.050027 ns (at most 0.04705), g_bank[5].u_bank.u_ram_hi.wdata[44]_reg/CLK
+
+and its worst setup path was launched from a controller register behind the
+five ``BUFx24`` delay buffers of the register tree's root. Run 14 changes the
+tree in these steps, each judged on the placed design with the tree stage's
+own parasitic estimate (``make check-clock-tree`` on ``6_cts.odb``, slow
+corner unless a line says otherwise):
+
+==  ===============================================  ====================  =======  ==========
+    Change                                           Flops min/mean/max    Port     TT slew
+                                                     (ps)                  spread   worst
+==  ===============================================  ====================  =======  ==========
+a   run 13's settings (30 sinks within 80 um)                                       128 ps
+b   20 sinks within 50 um                            399 / 435 / 498       58.9     120 ps
+c   and two delay buffers taken from the register    374 / 431 / 490       29.6
+    tree's root
+d   and a ``BUFx4`` beside each flop 60 um or more                                  45 ps
+    from its leaf buffer (7 flops)
+e   and the chain ends chosen near the mean, with    370 / 434 / 497       62.4     44 ps
+    scan_in's first flops counted (202 registers)
+f   and the gates placed at their registers'         391 / 433 / 512       72.7     50 ps
+    centres
+14  b, d and f, chains ordered between their placed  391 / 436 / 515       75.0     50 ps
+    ends (run 14)
+==  ===============================================  ====================  =======  ==========
+
+Step a left 45 flops over 60 ps at the typical corner. Steps b to d were
+tried on run 13's and run 14's placement, e and f in run 14 itself. Step c
+found the ungated flops' mean 28 ps after the mean of all flops and stopped
+once it lay 5 ps before it. Step d cured the first reset synchronizer stage,
+which sits beside ``rst_n`` 100 um from its leaf buffer and had 120 to 138 ps
+of slew.
+
+Step e added the 16 chains' first flops, which ``scan_in`` reaches through
+SI, to the port registers, as the sign-off command counts them, and chose
+each chain's first and last flop among those within 15 ps of the mean, the
+one nearest its scan pin. Chains 6 and 7 lie wholly in lane group 4, whose
+leaves arrive 50 to 70 ps after the mean, so their ends cannot lie near it.
+The new ends also lay far from the scan paths that placement had buffered to
+the old ones::
+
+    lanes      port           -201.4  scan_out[12] <- g_lane[23].u_lane.shadow[1]_reg/QN
+
+and global routing's repair left -48 ps there. Run 14 keeps the placed
+chain ends. Step f moved the gates by 11 um at most and did not change the
+spread. A trial that takes delay buffers out ahead of any late gate's
+domain, as step c does for the register tree, removed three buffers ahead of
+small input and output gates but none ahead of group 4, whose late leaves
+lie inside its own subtree.
+
+Step c did not survive global routing. The bank write registers are ungated
+and the bank macros hang on the gate tree, so clocking the ungated registers
+36 ps earlier opened 1,193 hold misses at the macros' inputs (-68 ps at
+``g_bank[5].u_bank.u_ram_lo.u_macro/wdata_in[13]``). Their 906 delay cells
+filled the bank channels, and the incremental global route stopped::
+
+    [INFO RSZ-0032] Inserted 906 hold buffers.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Run 14 was therefore built with steps b, d and f, and with the chains
+ordered by leaf between their placed ends. Taking
+the delay out of the register tree needs the macros' clock moved with it.
+
+What is open: lane group 4's late leaves, and with them the ends of chains 6
+and 7, the register tree's delay chain, and the delay buffers that the tree
+builder still inserts (70 in run 14). A trunk of the project's own, with the gates fed at equal delay and
+their subtrees built to one depth, is the next step.

@@ -16,6 +16,16 @@ proc fail {message} {
 if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
 }
+# Targets of the clock tree, from the specification's clocking section
+# Mean insertion delay, skew across the flops, distance of a port register
+# from the flops' mean, and clock pin slew, in ps, for each corner.
+set targets {
+    SS {insertion 520 skew 130 port 40 slew 75}
+    TT {insertion 420 skew 110 port 40 slew 54}
+    FF {insertion 360 skew 100 port 40 slew 50}
+}
+set target [dict get $targets $corner]
+
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     fail "no database to check"
 }
@@ -205,7 +215,7 @@ foreach inst [$block getInsts] {
 set data_pins [dict create]
 set register_insts [dict create]
 foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] in {SI SE}} continue
+    if {[get_property $pin lib_pin_name] eq "SE"} continue
     dict set data_pins [sta::sta_to_db_pin $pin] 1
 }
 foreach cell [all_registers -cells] {
@@ -301,24 +311,33 @@ proc summary {name pins} {
     return [list $line $mean]
 }
 
-# Measure the slew at every pin of the tree against the SDC's clock-path limit
+# Measure the clock slew
+# The flops' clock pins are held to the target. Where the SDC limits the
+# clock-path slew, every pin of the tree is held to that limit too.
 set slew_lines {}
 set slew_over 0
-if {[llength $clock_slew_limits]} {
-    set slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]
-    set tree_pins [list [get_ports clk]]
-    foreach inst [concat [dict keys $tree_cells] [dict keys $gates]] {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            if {[get_property $pin is_clock]} {
-                lappend tree_pins $pin
-            }
+set target_misses {}
+set tree_pins [list [get_ports clk]]
+foreach inst [concat [dict keys $tree_cells] [dict keys $gates]] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin is_clock]} {
+            lappend tree_pins $pin
         }
     }
+}
+set checks [list "flop clock pins" $flop_pins [dict get $target slew]]
+if {[llength $clock_slew_limits]} {
+    lappend checks "clock-path pins" [concat $tree_pins $flop_pins $macro_pins] [tcl::mathfunc::min {*}$clock_slew_limits]
+} else {
+    lappend slew_lines "the SDC sets no clock-path slew limit"
+}
+foreach {name pins slew_limit} $checks {
     set worst ""
     set unmeasured 0
-    foreach pin [concat $tree_pins $flop_pins $macro_pins] {
+    set over 0
+    foreach pin $pins {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew]} {
             incr unmeasured
@@ -328,18 +347,15 @@ if {[llength $clock_slew_limits]} {
             set worst [list [get_full_name $pin] $slew]
         }
         if {$slew > $slew_limit} {
-            incr slew_over
+            incr over
         }
     }
-    lappend slew_lines [format "clock-path slew limit %.1f ps: %d pins measured, %d over, worst %.1f ps at %s" \
-        $slew_limit [expr {[llength $tree_pins] + [llength $flop_pins] + [llength $macro_pins] - $unmeasured}] \
-        $slew_over [lindex $worst 1] [plain_name [lindex $worst 0]]]
+    lappend slew_lines [format "%s: slew limit %.1f ps, %d pins measured, %d over, worst %.1f ps at %s" \
+        $name $slew_limit [expr {[llength $pins] - $unmeasured}] $over [lindex $worst 1] [plain_name [lindex $worst 0]]]
     if {$unmeasured} {
-        lappend slew_lines "$unmeasured clock pins have no slew"
-        incr slew_over $unmeasured
+        lappend slew_lines "$unmeasured $name have no slew"
     }
-} else {
-    lappend slew_lines "the SDC sets no clock-path slew limit"
+    incr slew_over [expr {$over + $unmeasured}]
 }
 
 # Write the report
@@ -364,13 +380,22 @@ if {$mode eq "func"} {
             }
         }
         puts $channel [format "port registers lie within %.1f ps of the flops' mean insertion delay" $spread]
+        set flop_delays [lmap pin $flop_pins {expr {[dict exists $arrivals $pin] ? [lindex [dict get $arrivals $pin] 0] : [continue]}}]
+        set flop_skew [expr {[tcl::mathfunc::max {*}$flop_delays] - [tcl::mathfunc::min {*}$flop_delays]}]
+        foreach {name value} [list insertion $flop_mean skew $flop_skew port $spread] {
+            set limit [dict get $target $name]
+            puts $channel [format "target %-9s %6.1f ps, at most %.0f: %s" $name $value $limit \
+                [expr {$value <= $limit ? "met" : "MISSED"}]]
+            if {$value > $limit} {
+                lappend target_misses [format "%s %.1f ps over %.0f" $name $value $limit]
+            }
+        }
     }
     puts $channel ""
 }
 foreach line $slew_lines {
     puts $channel $line
 }
-puts $channel "the decoder specification states no insertion delay or skew budget"
 if {$mode eq "func" && [llength $unclocked]} {
     puts $channel ""
     puts $channel "[llength $unclocked] unclocked clock pins:"
@@ -389,6 +414,9 @@ if {$mode eq "func" && [llength $unclocked]} {
     fail "[llength $unclocked] register or macro clock pins are unclocked, first [plain_name [lindex $unclocked 0]]"
 }
 if {$slew_over} {
-    fail "$slew_over clock pins over the clock-path slew limit or unmeasured"
+    fail "$slew_over clock pins over the slew limit or unmeasured"
+}
+if {[llength $target_misses]} {
+    fail "targets missed: [join $target_misses {, }]"
 }
 puts "$label PASS: [dict size $arrivals] clock pins clocked through [dict size $tree_cells] tree cells"

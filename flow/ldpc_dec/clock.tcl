@@ -1,6 +1,7 @@
 # ldpc_dec clock tree
 set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
+source flow/ldpc_dec/scan_order.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 
 open_stage 5_dpl
@@ -8,14 +9,37 @@ read_constraints constraints/ldpc_dec_func.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# Place each clock gate at the centre of its registers
+# The placer puts a gate beside the logic of its enable. From the centre of
+# its registers the gate's leaves lie about equally far from it.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    incr gates
+}
+detailed_placement
+puts "placed $gates clock gates at the centres of their registers"
+
 # Build the tree
-# Clusters of up to 30 sinks within 80 um and buffers from BUFx8 up keep the
-# tree two levels shallower than the defaults, which spread the lanes' clock
-# over 142 ps at the slow corner and left 4,648 hold misses to repair.
+# Leaf clusters of up to 20 sinks within 50 um keep every clock pin under
+# 60 ps of slew at the typical corner. Clusters of 30 within 80 um left
+# 45 pins over it after placement and 77 after routing.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
-    -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+    -balance_levels -repair_clock_nets
 
 # Stop on a macro clock that does not come straight from clk
 # The macros stay on the tree builder's own macro tree, which it balances
@@ -50,6 +74,35 @@ puts "every macro clock pin ([llength $macro_pins]) comes from clk through buffe
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints constraints/ldpc_dec_func.sdc
+
+# Buffer the clock pins far from their leaf buffer
+# A flop placed beside its port, such as the first reset synchronizer stage,
+# can end a leaf 100 um from its buffer, where the slew at its clock pin
+# passes 60 ps. A buffer beside the flop restores the edge.
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 60.0]} {
+        lappend far_pins [list $pin $x $y]
+    }
+}
+foreach item $far_pins {
+    lassign $item pin x y
+    set index [lsearch -exact $far_pins $item]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name clock_far_$index -net_name clock_far_$index
+}
+puts "buffered [llength $far_pins] clock pins far from their leaf buffer"
+
+# Order the scan chains by clock leaf
+order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
+estimate_parasitics -placement
+
+read_constraints constraints/ldpc_dec_func.sdc
 report_clock_skew -digits 1
 
 # Repair setup, then hold at both corners
@@ -57,12 +110,15 @@ report_clock_skew -digits 1
 # which adds the shift paths through SI. Their setup belongs to the slower
 # shift clock. With scan_en released the clock gates time differently, so
 # the first pass is needed for the functional paths. The delay cells are
-# freed for the hold repair, where one replaces several buffers.
+# freed for the hold repair, where one replaces several buffers. A hold
+# buffer must leave 50 ps of setup slack, because routing took up to 40 ps
+# from the placement estimate, and a buffer on a shared launch net then
+# cost the critical path its margin.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 50
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 50
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
 

@@ -21,15 +21,17 @@ report_timing_summary $build_dir/reports/7_grt_timing_before.txt 200
 # scan_en is released for the design repair, so that its nets are sized, and
 # for a second hold repair, which adds the shift paths through SI. Their setup
 # belongs to the slower shift clock.
+# The design repair keeps 20% of slew and capacitance in hand for the
+# routed wires, which ran 153 pins over the slew limit in run 13.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 25
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 25
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
 detailed_placement

@@ -16,7 +16,7 @@ if {$place_step eq "global"} {
         -keep_resize_below_overflow 0
 
     # Stitch the scan chains in placement order
-    stitch_scan_chains 10.0 $build_dir/scan_chains.txt
+    stitch_scan_chains 10.0 $build_dir/scan_chains_placed.txt
     global_connect
     check_supplies 0
     check_constraints
@@ -48,7 +48,7 @@ if {$place_step eq "detail"} {
     # the functional mode holds constant and the shift mode needs them sized.
     unset_case_analysis [get_ports scan_en]
     buffer_ports
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
 
     # Repair setup with ideal clocks

@@ -41,12 +41,10 @@ proc replace_scan_flops {} {
 # into equal chains, chain i from scan_in[i] to scan_out[i]. Keeping a gate's
 # flops together keeps most shift paths inside one branch of the tree, where
 # the skew is small and few need hold buffers. SDFH has only QN, so each stage
-# inverts the shifted data. Each chain gets its own scan_en buffer at its
-# centre, which keeps the enable net small enough for the repair steps.
+# inverts the shifted data.
 proc stitch_scan_chains {band_height report} {
     set block [ord::get_db_block]
     set enable [[$block findBTerm scan_en] getNet]
-    set enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set scan_masters [dict values $::scan_map]
     set domains [dict create]
     foreach inst [$block getInsts] {
@@ -104,21 +102,8 @@ proc stitch_scan_chains {band_height report} {
         }
         connect_scan_out $block $chain $previous
 
-        # Drive the chain's scan enables from a buffer at its centre
-        set buffer [odb::dbInst_create $block $enable_buffer "scan_en_chain_${chain}_buffer"]
-        [$buffer findITerm A] connect $enable
-        set chain_enable [odb::dbNet_create $block "scan_en_chain_$chain"]
-        [$buffer findITerm Y] connect $chain_enable
-        set x_sum 0
-        set y_sum 0
-        foreach inst $members {
-            [$inst findITerm SE] connect $chain_enable
-            lassign [$inst getLocation] x y
-            incr x_sum $x
-            incr y_sum $y
-        }
-        $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
-        $buffer setPlacementStatus PLACED
+        # Drive the chain's scan enables through its own buffer tree
+        drive_scan_enable $block $enable $chain $members
 
         puts $channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
         foreach inst $members {
@@ -163,4 +148,57 @@ proc connect_scan_out {block chain net} {
         }
         odb::dbNet_destroy $tie_net
     }
+}
+
+# Build the scan enable tree of one chain
+# The chain's flops are taken in walk order, which keeps each group of
+# neighbours within a band. A leaf buffer drives 24 SE pins, a branch buffer
+# 8 leaves, and the chain buffer the branches, each placed at the centre of
+# its loads. The fanouts keep every SE pin near 100 ps of slew at the slow
+# corner, where one buffer per chain left repair to build the tree.
+proc drive_scan_enable {block enable chain members} {
+    set levels {
+        {BUFx4_ASAP7_75t_L 24 leaf}
+        {BUFx8_ASAP7_75t_L 8 branch}
+    }
+    set loads [lmap inst $members {$inst findITerm SE}]
+    foreach level $levels {
+        lassign $level master_name fanout kind
+        set master [[ord::get_db] findMaster $master_name]
+        set drivers {}
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+            set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+            set index [llength $drivers]
+            set buffer [odb::dbInst_create $block $master "scan_en_${chain}_${kind}_$index"]
+            set net [odb::dbNet_create $block "scan_en_${chain}_${kind}_$index"]
+            [$buffer findITerm Y] connect $net
+            foreach load $group {
+                $load connect $net
+            }
+            place_at_centre $buffer $group
+            lappend drivers [$buffer findITerm A]
+        }
+        set loads $drivers
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "scan_en_chain_${chain}_buffer"]
+    set net [odb::dbNet_create $block "scan_en_chain_$chain"]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+        $load connect $net
+    }
+    place_at_centre $buffer $loads
+}
+
+# Place an instance at the centre of the instances of its load pins
+proc place_at_centre {inst loads} {
+    set x_sum 0
+    set y_sum 0
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    $inst setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
+    $inst setPlacementStatus PLACED
 }
