@@ -27,15 +27,16 @@ all: gds
 # name stays out of the hash, so a folder can be renamed.
 FLOW_COMMON = flow/ldpc_dec/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SYNTH_INPUTS = flow/synth.tcl $(RTL)
-FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/scan.tcl $(BUILD)/1_synth.key
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/scan.tcl constraints/ldpc_dec_pins.csv $(BUILD)/1_synth.key
 PDN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/pdn.tcl $(BUILD)/2_floorplan.key
 GPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl flow/ldpc_dec/scan.tcl constraints/ldpc_dec_func.sdc $(BUILD)/3_pdn.key
 DPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl constraints/ldpc_dec_func.sdc $(BUILD)/4_gpl.key
-CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
+CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl flow/ldpc_dec/scan_order.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
 GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
 DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
-ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
-FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_route.key
+ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco_extract.tcl flow/ldpc_dec/eco.tcl flow/ldpc_dec/eco_timing.tcl \
+             flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_check.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
+FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_eco.key
 
 define stage_key
 	@mkdir -p $(dir $@)
@@ -61,7 +62,7 @@ $(BUILD)/8_route.key: $(BUILD)/7_grt.key FORCE
 	$(call stage_key,$(DRT_INPUTS))
 $(BUILD)/8_eco.key: $(BUILD)/8_route.key FORCE
 	$(call stage_key,$(ECO_INPUTS))
-$(BUILD)/9_final.key: $(BUILD)/8_route.key FORCE
+$(BUILD)/9_final.key: $(BUILD)/8_eco.key FORCE
 	$(call stage_key,$(FINAL_INPUTS))
 
 # Run one stage with its log
@@ -114,17 +115,22 @@ route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
 	$(call run_stage,8_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/detail_route.tcl)
 
-# Timing ECO on the routed database, with its changed nets routed again
-# It is not yet in the chain to the GDS: its detailed routing ended with 1.6
-# million markers and ran out of memory (runs/routing.rst).
+# Timing ECO on the routed database
+# Parasitics are extracted in a session of their own, which never saves the
+# database, because extraction drops the router's patches. The repairs and
+# the routing of the changed nets run in two more sessions, and a last one
+# times the result on a fresh extraction.
 eco: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.key $(BUILD)/8_route.odb
-	$(call run_stage,8_eco,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/eco.tcl)
+	$(call run_stage,8_eco_extract,$(OPENROAD) flow/ldpc_dec/eco_extract.tcl)
+	$(call run_stage,8_eco,$(OPENROAD) flow/ldpc_dec/eco.tcl)
+	$(call run_stage,8_eco_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/eco_route.tcl)
+	$(call run_stage,8_eco_check,$(OPENROAD) flow/ldpc_dec/eco_check.tcl)
 
 # Fill, final database and GDS
 MACRO_LEFS = fakeregfile_128x64,fakeram_256x128,fakeram_256x64
 final gds: $(BUILD)/9_final.gds
-$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_route.odb
+$(BUILD)/9_final.gds: $(BUILD)/9_final.key $(BUILD)/8_eco.odb
 	$(call run_stage,9_final,$(OPENROAD) flow/ldpc_dec/final.tcl)
 	$(call run_stage,9_stream,$(PYTHON_EXE) scripts/stream_gds.py $(DESIGN) $(BUILD)/9_final.def $@.part $(MACRO_LEFS))
 	mv $@.part $@
@@ -147,6 +153,7 @@ signoff:
 include tb/unit/unit.mk
 include scripts/checks.mk
 include tb/scan/scan.mk
+include scripts/views.mk
 
 TB_DIR = build/tb
 TB_SOURCES = tb/ldpc_dec_tb.sv rtl/*.v tb/models/*.v

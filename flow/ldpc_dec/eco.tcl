@@ -1,77 +1,165 @@
 # ldpc_dec timing ECO on the routed database
 set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
+source flow/ldpc_dec/eco_timing.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+
+# Master, place and connections of a cell
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $pins]
+}
 
 open_stage 8_route
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Time the routed wires at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_route.spef
+# Read the routed parasitics at both corners
+# The SPEF comes from eco_extract.tcl in a session of its own. Extraction
+# drops the router's patches, and the router then finds markers all over a
+# database that was extracted in the same session.
 foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/8_route.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/ldpc_dec_func.sdc
 puts "timing of the routed design before the ECO:"
-report_timing_summary $build_dir/reports/8_eco_timing_before.txt 200
-puts [format "hold worst slack %.1f ps" [worst_slack -min]]
+report_eco_timing $build_dir/reports/8_eco_before.txt
 
-# Note every cell's master and place
+# Note every cell's master, place and connections
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair hold on the extracted parasitics
-# As in the earlier stages, hold is repaired in the functional view and then
-# with scan_en released for the shift paths.
+# Track the nets that the repairs change
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_macro_extension 2
 global_route -start_incremental
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+
+# Repair slew and capacitance
+# scan_en is released, so that the scan-enable nets are sized too. The 10%
+# margins cover the gap between this extraction and sign-off's own, which
+# read one output at 23.1 fF against its 23.04 fF limit at the fast corner.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup by sizing and threshold swaps alone
+# A routed database has no global routes, and buffering stops on them
+# (RSZ-0074).
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+
+# Repair hold with delay cells at the failing endpoints
+# The setup margin keeps the delay cells off every path within 20 ps of its
+# setup limit, so the paths that setup repair mended stay mended. The second
+# pass, with scan_en released, adds the shift paths through SI.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5 -setup_margin 20
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -setup_margin 20
+
+# Buffer the hold endpoints that repair left
+set hold_cell HB2xp67_ASAP7_75t_L
+set index 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 40} {
+        puts "hold left at [get_full_name $pin]: setup slack $setup_slack ps leaves no room"
+        continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [lmap value [$inst getLocation] {microns $value}] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+}
+puts "hold buffers inserted by endpoint: $index"
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
+report_eco_timing $build_dir/reports/8_eco_repaired.txt
 
-# Resize for setup without new buffers
-# Buffering needs global routes of the routed nets, which a routed database
-# no longer has (RSZ-0074), so setup is mended by sizing and threshold swaps.
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-
-# Legalize the new and resized cells
-# Neighbours are free to move, because locked ones left upsized cells
-# overlapping them (DPL-0033). Their nets are routed again below.
+# Legalize the new and resized cells alone
+# Every cell whose master and place are unchanged is locked around the
+# placer, so that only the cells the repairs touched can move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+puts "cells held in place: [llength $locked]"
 
-# Drop the wires of every net whose pins changed or moved
+# Find the nets whose pins changed or moved
+# A moved or resized cell changes every net on it. A cell that only changed
+# connections, such as a load moved behind a new buffer, changes the nets on
+# those pins alone.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    set state [cell_state $inst]
+    set pins [lindex $state 4]
+    set old_pins {}
+    if {[dict exists $before $name]} {
+        set old_state [dict get $before $name]
+        dict unset before $name
+        if {$old_state eq $state} continue
+        set old_pins [lindex $old_state 4]
+        if {[lrange $old_state 0 3] eq [lrange $state 0 3]} {
+            foreach {pin net_name} $old_pins {
+                if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net_name} {
+                    dict set touched $net_name 1
+                }
+            }
+            foreach {pin net_name} $pins {
+                if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net_name} {
+                    dict set touched $net_name 1
+                }
+            }
+            continue
         }
     }
+    foreach {pin net_name} [concat $old_pins $pins] {
+        dict set touched $net_name 1
+    }
 }
-dict for {name net} $touched {
+dict for {name state} $before {
+    foreach {pin net_name} [lindex $state 4] {
+        dict set touched $net_name 1
+    }
+}
+
+# Drop their wires
+set rerouted 0
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
 }
-puts "nets rerouted after the ECO: [dict size $touched]"
+puts "nets routed again after the ECO: $rerouted"
 
-# Route the changed nets again
+# Route the changed nets globally
+# eco_route.tcl routes them in detail in a session of its own, without the
+# timing data of this one.
 global_route -end_incremental
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-global_connect
-check_supplies 0
 report_placement $build_dir/reports/8_eco_placement.txt
-save_stage 8_eco
+save_stage 8_eco_place

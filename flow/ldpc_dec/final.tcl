@@ -1,7 +1,7 @@
 # ldpc_dec fill and final database
 source flow/ldpc_dec/setup.tcl
 
-open_stage 8_route
+open_stage 8_eco
 
 # Fill the rows
 # The placer fills each gap with fillers of its neighbours' threshold flavour,
@@ -20,7 +20,10 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
     -display_option {Misc/Instances/Names false} $build_dir/reports/9_final.png
 
 # Time the routed design with extracted parasitics at the slow corner
+# extract_parasitics leaves the timer on estimated wires until its SPEF is read.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_final.spef
+read_spef $build_dir/9_final.spef
 set ::clock_tree_built 1
 read_constraints constraints/ldpc_dec_func.sdc
 report_timing_summary $build_dir/reports/9_final_timing.txt 200
