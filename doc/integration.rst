@@ -178,6 +178,46 @@ of the modem's own:
 The SRAM macros have a typical view only, so every figure that involves their
 arcs is an estimate.
 
+Reset and configuration
+-----------------------
+
+``rst_n`` is asserted low, must stay low for at least 8 cycles of ``clk`` and
+is synchronized inside the block. The internal reset follows ``rst_n`` by
+four edges in both directions, and while it is asserted ``dm_ready``,
+``do_valid`` and ``arq_valid`` are 0. Beats offered in the entry lag are
+dropped. After a reset the input drops data until a configuration packet,
+and every frame starts with one: a single beat with ``dm_cfg = 1`` that
+carries the frame length, the min-sum offset and the input scaling, sent
+directly before the frame's first beat. The fields, the edges of the reset
+and every outcome at the ports are in the interface specification
+(``doc/interface.rst``).
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,476 or
+1,477 ``SDFH`` flops each. ``SDFH`` has an inverting output, so the data
+leaves a chain of odd length inverted. The order of every chain is written
+to ``build/ldpc_dec/scan_chains.txt`` by the clock stage. In shift mode
+``scan_en`` is 1, the clock runs at 100 MHz (10 ns) and every scan port has
+2.5 ns of the period outside the block, as the shift constraints state.
+While ``scan_en`` is 1 the clock gates are open and the SRAM macros are
+neither read nor written. ``make scan-sim`` flushes a pattern through every
+chain of the routed netlist.
+
+Static drop
+-----------
+
+The specification allows 3% of static drop a rail from the bumps to the
+cells. The block keeps 1% of it, measured with its M9 straps as ideal
+sources, and leaves 2% to your grid and bumps. The review of the plan
+(Design review of the decoder plan, finding R10) estimated the modem's part
+at 1.3% to 2.7% for 1.6 W/mm2 on thin M9, depending on whether a bump feeds
+one point or the straps under a 16 um pad, with each rail's bumps 50 um
+apart. The block draws 229 mW at the typical corner on the bench workload,
+3.8 W/mm2 over the L, more than twice that estimate, so check your grid and
+bump pitch over the four carriers against their own current.
+
 Drop-in check
 -------------
 
@@ -187,22 +227,22 @@ It places four carriers in a stand-in modem (c0 and c2 at R0, c1 and c3 at MX
 above them), blocks each notch for an equalizer on every layer, and writes the
 floorplan to ``dropin/modem.def``. It fails when one of these checks fails:
 
-================  ================================================================
-Check             Fails on
-================  ================================================================
-``notch_free``    a shape of the abstract, on any layer, in the notch
-``supply_straps`` a VDD or VSS shape off M9, of another width, or straps of a net
-                  at another pitch than ``flow/ldpc_dec/pdn.tcl`` states
-``orientation``   an orientation that the abstract's ``SYMMETRY`` does not allow
-``overlap``       two instances, equalizers or an instance and the die edge that
-                  overlap, or a shape of an instance over its equalizer
-``pin_access``    a pin off the outline, under the block's own obstruction, off
-                  the modem's track of its layer, or with a neighbour, an
-                  equalizer or the die edge within 2 um in front of it
-``supply_grid``   a strap of any instance off the modem's M9 grid
-timing            a port whose setup or hold slack with the abstract differs from
-                  the flat block's by more than 5 ps, in either mode at any corner
-================  ================================================================
+==================  ================================================================
+Check               Fails on
+==================  ================================================================
+``notch_free``      a shape of the abstract, on any layer, in the notch
+``supply_straps``   a VDD or VSS shape off M9, of another width, or straps of a net
+                    at another pitch than ``flow/ldpc_dec/pdn.tcl`` states
+``orientation``     an orientation that the abstract's ``SYMMETRY`` does not allow
+``overlap``         two instances, equalizers or an instance and the die edge that
+                    overlap, or a shape of an instance over its equalizer
+``pin_access``      a pin off the outline, under the block's own obstruction, off
+                    the modem's track of its layer, or with a neighbour, an
+                    equalizer or the die edge within 2 um in front of it
+``supply_grid``     a strap of any instance off the modem's M9 grid
+timing              a port whose setup or hold slack with the abstract differs from
+                    the flat block's by more than 5 ps, in either mode at any corner
+==================  ================================================================
 
 The 5 ps tolerance covers the rounding of the abstract's tables. Note that
 the abstract is matched to the same port reports, so the timing check proves

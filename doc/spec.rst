@@ -417,16 +417,64 @@ while the internal reset is asserted, and the lane and shifter gates stay open
 for ``R + D + W + 12`` cycles after the last read, so no register misses its
 reset or its last write.
 
-The clock tree runs from the ``clk`` pin on the south edge to a root buffer
-beside the inner corner of the L, from which the branches reach both arms.
-The clock gates and the SRAM macros hang on one subtree and the ungated
-registers on another, and the two are balanced at their roots. The registers
-behind a gate take a subtree below it.
-
 Full scan uses 16 chains of ``SDFH`` flops, stitched one gated clock at a
-time and in placement order within it, so that most shift paths stay inside
-one branch of the tree. Their output is ``QN`` only, so a chain inverts. The macros' ``ce``, ``ren`` and
-``wen`` are held off while ``scan_en`` is 1.
+time and in placement order within it. Once the tree is built, each chain is
+ordered again so that the flops of one leaf follow each other, which leaves
+about 1,500 of the 23,625 shift paths between two leaves. The first and last
+flop of a chain keep their places beside the scan pins. ``SDFH`` has ``QN``
+only, so a chain inverts. The macros' ``ce``, ``ren`` and ``wen`` are held off
+while ``scan_en`` is 1. ``scan_en`` reaches the flops through a tree of its
+own for each chain: a ``BUFx12f`` at the chain's centre, ``BUFx8`` branch
+buffers for eight leaves each and ``BUFx4`` leaf buffers for 24 flops each,
+every buffer at the centre of its loads.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin lies on the south edge at x = 248 um. The tree has two parts
+below a common trunk.
+
+- The gate tree reaches the 46 clock gates and the 39 macro clock pins. The
+  gates are the lane groups' eight (1,920 flops each), the forward and
+  reverse shifters' (2,135 and 1,072), the output buffer's 27 (64 each) and
+  the input staging's eight.
+- The register tree reaches the 1,695 ungated flops (controller, output and
+  input port registers, synchronizer).
+
+Each gate is placed at the centre of its registers. Below each gate, and
+below the register tree's branches, the flops form leaves of at most 20
+sinks within 50 um, each driven by a ``BUFx8`` to ``BUFx16f``. A leaf of 20
+``SDFH`` clock pins and about 100 um of wire loads its buffer with about
+30 fF, which keeps every clock pin near 45 ps of slew at the typical corner
+against the limit of 60 ps. A lane group's gate drives about 96 leaf buffers
+through two levels. The tree builder balances the gate tree against the
+register tree with a chain of ``BUFx24`` delay buffers ahead of the register
+tree, and pads single gates the same way. A flop more than 60 um from its
+leaf buffer gets a ``BUFx4`` beside it.
+
+The macros stay on the gate tree, where the builder balances them with the
+gates. A macro hung on a register leaf was clocked up to 200 ps late,
+because only gated registers lie near the macros beside the lanes.
+
+The tree is held to these targets on the routed design (``make
+check-clock-tree``, every corner, functional mode):
+
+=======  =========  ============  ===========  ==============  ==========
+Corner   Mean       Skew across   Port         Port register   Clock pin
+         insertion  the flops     registers    limit           slew
+=======  =========  ============  ===========  ==============  ==========
+SS       520 ps     130 ps        40 ps        47.05 ps        75 ps
+TT       420 ps     110 ps        40 ps                        54 ps
+FF       360 ps     100 ps        40 ps                        50 ps
+=======  =========  ============  ===========  ==============  ==========
+
+The port register column gives how far a port register may lie from the
+flops' mean insertion delay, against the sign-off limit of 5% of the period
+at SS. The clock pin slew at TT keeps 10% from the sign-off limit of 60 ps.
+The insertion delay and skew targets hold the hold repair and the modem's
+balancing to the figures of the current tree with about 15% in hand. The
+modem balances its own registers against the block's mean insertion delay,
+which the timing abstract of each corner gives (see the integration notes).
 
 Floorplan
 ---------
@@ -478,9 +526,53 @@ channels between macros get soft blockages.
 Power
 -----
 
-Signals use M1 to M7. The grid has M1 rails, straps on M2 and M5 to M7 as
-needed, and M8 and M9 straps on top. The block's supply pins are the M9
-straps. Static drop is held to 1% of the supply per rail inside the block,
-which leaves 2% of the 3% to the modem grid and its bumps. IR analysis uses
-1.0 mW per ``fakeregfile_128x64``, 1.6 mW per ``fakeram_256x128`` and 1.1 mW
-per ``fakeram_256x64``.
+Signals use M1 to M7, and the supply uses M1, M2 and M5 to M9. The block's
+``VDD`` and ``VSS`` pins are its M9 straps. Static drop is held to 1% of the
+0.7 V supply (7 mV) per rail inside the block, which leaves 2% of the 3% to the
+modem grid and its bumps. IR analysis uses 1.0 mW per ``fakeregfile_128x64``,
+1.6 mW per ``fakeram_256x128`` and 1.1 mW per ``fakeram_256x64``.
+
+The grid is sized for the power of the bench workload at the typical corner,
+229 mW in run 13, which is 327 mA per rail and 3.8 W/mm2 over the L. Note that
+the sign-off command adds the macro figures above to the macros' own Liberty
+power, so each bank macro counts 6.9 mW and the 23 macros 140 mW of the total.
+The 16 bank macros therefore draw about half of the current, in two rows.
+
+=====  =========  ========  ==============  ===========================================
+Layer  Direction  Width     Pitch of a      Role
+                  (um)      pair (um)
+=====  =========  ========  ==============  ===========================================
+M1     across     0.018     0.54 (rows)     cell rails
+M2     across     0.018     0.54 (rows)     rails, joined to M1 along their length
+M5     up         0.12      2.7             via stacks from M2 at every crossing
+M6     across     0.288     5.4             joins the M5 straps
+M7     up         0.544     5.4             joins M6 to M8
+M8     across     1.6       10.8            joins M7 to M9
+M9     up         1.6       10.8            supply pins
+=====  =========  ========  ==============  ===========================================
+
+The sizes follow from where the drop arises. A rail pair has about 95 ohm over
+2.7 um, and a single-cut stack from M2 to M5 about 46 ohm, so a 60 uW clock
+buffer 3 um from its stack sees several millivolts on its own rail. With M5
+pairs every 2.7 um no cell lies more than 1.35 um from a stack. Above M5 the
+drop of a strap between two crossings grows with the square of its length, so
+M6 and M7 at 5.4 um and M8 and M9 at 10.8 um (half the pitch of run 13) cut the
+upper layers' part by four or more. Vias above M6 use the cut pitches that the
+rule deck needs (0.078 um from M6 to M8, 0.114 um from M8 to M9).
+
+Each macro has its own grid over its whole outline: M5 pairs every 2.7 um over
+the macro's M4 supply pins, with M6 and M7 as in the core, so a bank macro's
+current reaches M8 inside its own outline. Run 13's grid left the rows beside
+the macros and in the bank channels fed from one side, and those held the
+worst drop.
+
+===========================================  =========  =========
+Grid                                         VSS        VDD
+===========================================  =========  =========
+Run 13 grid, sign-off                        2.99%      2.56%
+This grid on run 13's placement (trial e8)   0.75%      0.76%
+===========================================  =========  =========
+
+The trial re-built the grid on run 13's placed cells and solved it with the
+same per-instance power and M9 feed as the sign-off command. The signed-off
+figure of the current layout is in the README.
