@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# The planned size is about 50,000 cells. This is set at twice that,
-# since synthesis settings alone move the count by half.
+# Planned at about 50,000 cells and set at twice that, since synthesis
+# settings alone move the count by half. The first synthesis at 64 lanes
+# counted about 100,000, which this value and its 1.5 ratio still hold.
 cells = 100000
 
 [limits]
@@ -89,3 +90,17 @@ max = 82944
 figure = "bench_lanes"
 min = 48
 max = 96
+
+# Outline fixed at RTL freeze: a 282 x 282 um box whose northeast quarter
+# belongs to the carrier equalizer (46% utilization of the L at floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 79524
+
+[[goal]]
+figure = "width_um"
+max = 282
+
+[[goal]]
+figure = "height_um"
+max = 282
