@@ -45,3 +45,36 @@ Fill placed 818,055 filler cells of all three threshold flavours (one flavour
 alone stopped with DPL-0050). The GDS is streamed by ``scripts/stream_gds.py``
 from the DEF and the platform's cell layouts. The SRAM macros have no layout
 and stay black boxes.
+
+Run 14
+------
+
+Run 14 routed clean in 64 minutes on 12 threads, with a peak of 44.0 GB
+(0 markers after the fourth iteration, 908,312 um of wire, 1,261,177 vias).
+With the routed wires extracted, setup missed by far more than global routing
+had estimated (-18.3 ps)::
+
+    slow  setup worst slack  -101.3 ps, TNS  -1979.4 ps
+    fast  hold  worst slack    -7.4 ps, TNS    -14.7 ps
+    setup failing endpoints 44
+
+The worst paths run from the controller's record row registers to the record
+macros' write data (``u_ctrl.rec_row[5]_reg`` to
+``u_rec.g_ram[1].u_ram.u_macro/wd_in[78]``) through four ``HB4xp67`` delay
+cells that hold repair placed for the macro's 50 ps hold time. Each drives a
+long wire with 110 to 190 ps of slew, so together they take 530 ps, where
+the placement estimate had left 50 ps of setup slack.
+
+The routed ECO now extracts in a session of its own, repairs slew, setup (by
+sizing and threshold swaps) and hold, legalizes with every unchanged cell
+locked, and routes the changed nets again. Its repairs gave +5.1 ps of setup
+and +5.0 ps of hold on the extraction's estimate for 200 changed nets. Its
+first detailed routing stopped after 43 minutes at 44.7 GB::
+
+    [ERROR DRT-1231] Pin g_lane\[58\].u_lane.post_reg\[0\]_reg/D does not have access point
+
+on a pin whose net the ECO had not touched, beside a resized cell. The ECO
+therefore also routes again the nets of every cell within 1 um of a changed
+one. Note that the router reads the whole die in every pass, so an ECO of a
+few hundred nets needs about the time and memory of a full routing run
+(16 minutes and 39 GB for its first pass).

@@ -8,7 +8,7 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing.
+to global routing and 12 for detailed routing, run 14 on 8 and 12.
 
 ==========  =========================  ========  ===========  ====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold  Overflow  DRC  Area
@@ -30,6 +30,8 @@ stand-in    global placement           (a)       (a)          open              
 12          global routing             -24.1     -437         +0.1  0              17,993 um2, 49.5%
 13          global routing             -23.8     -111         -40.3 0              17,953 um2, 49.4%
 13          routed, sign-off           -39.2     -771         -32.6 0         0    17,953 um2, 49.4%
+14          clock tree                 -51.3     -146         -31.6                18,146 um2, 49.7%
+14          global routing             -18.3     -191         -5.1  0              18,283 um2, 50.0%
 ==========  =========================  ========  ===========  ====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -46,10 +48,12 @@ Records
 - ``broadcast_copies.rst``: runs 6 to 8, the RTL copies of the broadcast
   registers that took global-route timing from -162 to -15 ps.
 - ``clock_tree.rst``: runs 8 to 12, the tree settings, the macros' clocks and
-  the hold repair.
+  the hold repair, and run 14's leaves, gates and chain order.
 - ``routing.rst``: run 13, detailed routing, the routed ECO's failures, fill
   and GDS.
-- ``signoff.rst``: run 13, the first whole sign-off run.
+- ``signoff.rst``: run 13, the first whole sign-off run, and run 14.
+- ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
+  run 14's grid.
 
 The routed row of run 13 gives the sign-off command's figures (setup at SS,
 hold at FF, router markers). ``ldpc_dec_routed.png`` is its picture, and

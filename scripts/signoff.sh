@@ -44,6 +44,11 @@ step slvt make check-slvt CHECK_DB=$final
 step clock-tree make check-clock-tree CHECK_DB=$final
 step floorplan make check-floorplan CHECK_DB=$final
 
+# Build the hand-off views and drop four instances into the stand-in modem
+step views make views
+step dropin make dropin
+step dropin-bad-notch make dropin-bad-notch
+
 # Summarize against the pending list
 echo
 echo "make signoff: results (logs in $log_dir)"

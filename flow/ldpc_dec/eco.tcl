@@ -111,6 +111,7 @@ puts "cells held in place: [llength $locked]"
 # connections, such as a load moved behind a new buffer, changes the nets on
 # those pins alone.
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [cell_state $inst]
@@ -135,6 +136,7 @@ foreach inst [$block getInsts] {
             continue
         }
     }
+    lappend changed $inst
     foreach {pin net_name} [concat $old_pins $pins] {
         dict set touched $net_name 1
     }
@@ -144,6 +146,43 @@ dict for {name state} $before {
         dict set touched $net_name 1
     }
 }
+
+# Add the nets of the changed cells' neighbours
+# The router found no access point on an untouched neighbour's pin
+# (DRT-1231) once a resized or new cell stood beside it, so every cell within
+# 1 um of a changed one gets its nets routed again too.
+set reach [dbu 1.0]
+set tile [dbu 10.0]
+set tiles [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    for {set tx [expr {([$box xMin] - $reach) / $tile}]} {$tx <= ([$box xMax] + $reach) / $tile} {incr tx} {
+        for {set ty [expr {([$box yMin] - $reach) / $tile}]} {$ty <= ([$box yMax] + $reach) / $tile} {incr ty} {
+            dict lappend tiles "$tx,$ty" [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]"
+    if {![dict exists $tiles $key]} continue
+    foreach area [dict get $tiles $key] {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+        incr neighbours
+        break
+    }
+}
+puts "cells changed: [llength $changed], neighbours within 1 um: $neighbours"
 
 # Drop their wires
 set rerouted 0
