@@ -94,15 +94,20 @@ column says whether that test or run has been made.
      - high
      - Port budgets count from the mean register arrival; the modem takes the
        block's insertion delay from the timing abstract.
-     - Timing abstract and integration notes at hand-off.
-     - no
+     - ``make views`` writes a timing abstract for each mode and corner
+       from the routed database, ``make dropin`` holds its port timing to
+       the flat block's within 5 ps with four instances placed, and the
+       integration notes give the mean insertion delay at each corner.
+     - yes, on run 13's database, which is not signed off
    * - R10
      - 2% of drop for the block left the modem grid short.
      - medium
      - 1% inside the block, 2% for the modem grid and bumps.
      - Sign-off ``ir``. Run 13 measured 2.99% on VSS and 2.56% on VDD, over
-       the block's 1%, so the grid must be strengthened.
-     - yes, failed
+       the block's 1%. Run 14's grid, derived from the workload's power
+       (specification, section Power), estimates 0.75% on VSS and 0.76% on VDD on run 13's placement
+       (trial e8). Run 14 has not been through the sign-off command.
+     - yes, failed (run 13); run 14 not run
    * - R11
      - The size limit allows three times the estimate.
      - medium

@@ -112,8 +112,9 @@ Power
 VDD and VSS are pins on the block's M9 straps, at the width and pitch that
 ``flow/ldpc_dec/pdn.tcl`` states, with VDD one strap width and one spacing to
 the right of VSS. Your M9 straps must overlay the block's at the same width.
-In run 13 the straps are 1.6 um wide, one of each net every 21.6 um, with VSS
-at 5.36 um and VDD at 7.96 um from the block's origin modulo the pitch. The
+The straps are 1.6 um wide, one of each net every 10.8 um, with VSS at
+5.36 um and VDD at 7.96 um from the block's origin modulo the pitch. Run 13,
+from which the views of this page were built, had them every 21.6 um. The
 block's static drop budget is 1% a rail, which leaves 2% of the
 specification's 3% to the modem's grid and bumps.
 

@@ -10,29 +10,30 @@ Area is the standard cell area (taps included) and the utilization of the
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
 to global routing and 12 for detailed routing, run 14 on 8 and 12.
 
-==========  =========================  ========  ===========  ====  ========  ===  ==================
-Run         Stage reached              WNS (ps)  TNS (ps)     Hold  Overflow  DRC  Area
-==========  =========================  ========  ===========  ====  ========  ===  ==================
-stand-in    global placement           (a)       (a)          open                 14,319 um2 (b)
-1           repair, legalizer failed   -314.0    -2,923,476   open                 
-2           repair, legalizer failed   -25.6     -524         open                 
-3           detailed placement         -2.6      -3.8         open                 16,531 um2, 47.0%
-4           detailed placement         -2.3      -3.0         open  0              16,678 um2, 47.3%
-4 (GR)      same, global-route RC      -182.1    -116,050     open  0              16,678 um2, 47.3%
-5           detailed placement         -4.3      -31.2        open  0              16,668 um2, 47.3%
-5 (GR)      same, global-route RC      -162.3    -121,603     open  0              16,668 um2, 47.3%
-6 (GR)      detailed placement         -138.5    -14,716      open  0
-7 (GR)      detailed placement         -108.0    -8,299       open  0
-8 (GR)      detailed placement         -15.4     -69          open  0              16,748 um2, 47.4%
-8           clock tree                 -28.0     -94          -38.7                18,404 um2, 50.2%
-9           clock tree                 -27.3     -246         -46.9                17,859 um2, 49.3%
-11          clock tree                 -24.3     -388         -20.0                17,827 um2, 49.2%
-12          global routing             -24.1     -437         +0.1  0              17,993 um2, 49.5%
-13          global routing             -23.8     -111         -40.3 0              17,953 um2, 49.4%
-13          routed, sign-off           -39.2     -771         -32.6 0         0    17,953 um2, 49.4%
-14          clock tree                 -51.3     -146         -31.6                18,146 um2, 49.7%
-14          global routing             -18.3     -191         -5.1  0              18,283 um2, 50.0%
-==========  =========================  ========  ===========  ====  ========  ===  ==================
+==========  =========================  ========  ===========  =====  ========  ===  ==================
+Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
+==========  =========================  ========  ===========  =====  ========  ===  ==================
+stand-in    global placement           (a)       (a)          open                  14,319 um2 (b)
+1           repair, legalizer failed   -314.0    -2,923,476   open
+2           repair, legalizer failed   -25.6     -524         open
+3           detailed placement         -2.6      -3.8         open                  16,531 um2, 47.0%
+4           detailed placement         -2.3      -3.0         open   0              16,678 um2, 47.3%
+4 (GR)      same, global-route RC      -182.1    -116,050     open   0              16,678 um2, 47.3%
+5           detailed placement         -4.3      -31.2        open   0              16,668 um2, 47.3%
+5 (GR)      same, global-route RC      -162.3    -121,603     open   0              16,668 um2, 47.3%
+6 (GR)      detailed placement         -138.5    -14,716      open   0
+7 (GR)      detailed placement         -108.0    -8,299       open   0
+8 (GR)      detailed placement         -15.4     -69          open   0              16,748 um2, 47.4%
+8           clock tree                 -28.0     -94          -38.7                 18,404 um2, 50.2%
+9           clock tree                 -27.3     -246         -46.9                 17,859 um2, 49.3%
+11          clock tree                 -24.3     -388         -20.0                 17,827 um2, 49.2%
+12          global routing             -24.1     -437         +0.1   0              17,993 um2, 49.5%
+13          global routing             -23.8     -111         -40.3  0              17,953 um2, 49.4%
+13          routed, sign-off           -39.2     -771         -32.6  0         0    17,953 um2, 49.4%
+14          clock tree                 -51.3     -146         -31.6                 18,146 um2, 49.7%
+14          global routing             -18.3     -191         -5.1   0              18,283 um2, 50.0%
+14          routed, flow's extraction  -101.3    -1,979       -7.4   0         0    18,283 um2, 50.0%
+==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
 and its timing means nothing for the design. (b) In the first 250 um box.
@@ -56,7 +57,9 @@ Records
   run 14's grid.
 
 The routed row of run 13 gives the sign-off command's figures (setup at SS,
-hold at FF, router markers). ``ldpc_dec_routed.png`` is its picture, and
+hold at FF, router markers). The routed row of run 14 gives the flow's own
+figures before the routed ECO, whose routing stopped, so run 14 has no
+sign-off run. ``ldpc_dec_routed.png`` is its picture, and
 ``ldpc_dec_routed_setup.txt``, ``ldpc_dec_routed_hold.txt``,
 ``ldpc_dec_clock_tree.txt`` and ``ldpc_dec_latency_timing.txt`` are excerpts
 of its reports. The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``

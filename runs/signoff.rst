@@ -56,3 +56,25 @@ The command's last line was::
 The record check failed because ``runs/signoff.csv`` holds no figures yet. The
 pending list was written from this run's misses after it ended, so no run has
 yet judged the list itself.
+
+Run 14
+------
+
+Run 14 has not been through the sign-off command. Its routed ECO stopped in
+detailed routing with DRT-1231 (``runs/routing.rst``), so it has no final
+database or GDS. Its routed database was checked with the project's own
+scripts instead:
+
+==========================  ==============================================  ==================
+Check                       Run 14, routed, extracted                       Run 13
+==========================  ==============================================  ==================
+SLVT share                  13.6% of 109,915 cells                          13.9%
+Clock pin slew at TT        64.6 ps worst, 7 pins over the 54 ps target     109 ps
+Port register spread, SS    68.6 ps from the flops' mean                    50.0 ps
+Flop skew SS / TT / FF      116 / 97 / 90 ps                                123 / 108 / 100 ps
+Scan shift simulation       16 chains flushed exactly (422 s)               pass
+==========================  ==============================================  ==================
+
+The scan simulation ran on a copy of the routed database whose 1,128 nets
+named like an instance were renamed, because Icarus refuses such a netlist
+(see the README's open items).

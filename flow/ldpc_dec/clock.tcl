@@ -78,7 +78,9 @@ read_constraints constraints/ldpc_dec_func.sdc
 # Buffer the clock pins far from their leaf buffer
 # A flop placed beside its port, such as the first reset synchronizer stage,
 # can end a leaf 100 um from its buffer, where the slew at its clock pin
-# passes 60 ps. A buffer beside the flop restores the edge.
+# passes 60 ps. A buffer beside the flop restores the edge. Buffers and nets
+# take different names, since a netlist cannot hold an instance and a net of
+# one name.
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -94,7 +96,7 @@ foreach item $far_pins {
     lassign $item pin x y
     set index [lsearch -exact $far_pins $item]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [microns $x] [microns $y]] \
-        -buffer_name clock_far_$index -net_name clock_far_$index
+        -buffer_name clock_far_buffer_$index -net_name clock_far_net_$index
 }
 puts "buffered [llength $far_pins] clock pins far from their leaf buffer"
 

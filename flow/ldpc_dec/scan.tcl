@@ -170,7 +170,7 @@ proc drive_scan_enable {block enable chain members} {
             set group [lrange $loads $first [expr {$first + $fanout - 1}]]
             set index [llength $drivers]
             set buffer [odb::dbInst_create $block $master "scan_en_${chain}_${kind}_$index"]
-            set net [odb::dbNet_create $block "scan_en_${chain}_${kind}_$index"]
+            set net [odb::dbNet_create $block "scan_en_${chain}_${kind}_net_$index"]
             [$buffer findITerm Y] connect $net
             foreach load $group {
                 $load connect $net
