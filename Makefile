@@ -31,10 +31,10 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/floorplan.tcl flow/ldpc_dec/scan
 PDN_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/pdn.tcl $(BUILD)/2_floorplan.key
 GPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl flow/ldpc_dec/scan.tcl constraints/ldpc_dec_func.sdc $(BUILD)/3_pdn.key
 DPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl constraints/ldpc_dec_func.sdc $(BUILD)/4_gpl.key
-CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl flow/ldpc_dec/scan_order.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
-GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
+CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl flow/ldpc_dec/clock_macros.tcl flow/ldpc_dec/hold.tcl flow/ldpc_dec/scan_order.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
+GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl flow/ldpc_dec/hold.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
 DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
-ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco_extract.tcl flow/ldpc_dec/eco.tcl flow/ldpc_dec/eco_timing.tcl \
+ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco_extract.tcl flow/ldpc_dec/eco.tcl flow/ldpc_dec/eco_timing.tcl flow/ldpc_dec/hold.tcl \
              flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_check.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
 FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_eco.key
 

@@ -380,6 +380,18 @@ if {$mode eq "func"} {
             }
         }
         puts $channel [format "port registers lie within %.1f ps of the flops' mean insertion delay" $spread]
+        set deviations {}
+        foreach pin $port_pins {
+            if {[dict exists $arrivals $pin]} {
+                set delay [lindex [dict get $arrivals $pin] 0]
+                lappend deviations [list [plain_name [get_full_name $pin]] $delay [expr {$delay - $flop_mean}]]
+            }
+        }
+        puts $channel "port registers farthest from the mean (insertion delay, distance):"
+        foreach item [lrange [lsort -real -decreasing -index 2 [lmap item $deviations {
+                lreplace $item 2 2 [expr {abs([lindex $item 2])}]}]] 0 11] {
+            puts $channel [format "    %-50s %7.1f %7.1f" {*}$item]
+        }
         set flop_delays [lmap pin $flop_pins {expr {[dict exists $arrivals $pin] ? [lindex [dict get $arrivals $pin] 0] : [continue]}}]
         set flop_skew [expr {[tcl::mathfunc::max {*}$flop_delays] - [tcl::mathfunc::min {*}$flop_delays]}]
         foreach {name value} [list insertion $flop_mean skew $flop_skew port $spread] {

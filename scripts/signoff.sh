@@ -28,7 +28,8 @@ step() {
 make gds || { echo "make signoff: the layout did not build"; exit 1; }
 
 # Run the sign-off command on every check
-step signoff signoff run signoff/$design.toml -v
+# SIGNOFF_ARGS adds flags, such as --record to write runs/signoff.csv.
+step signoff signoff run signoff/$design.toml -v ${SIGNOFF_ARGS:-}
 verdict=$(tail -1 $log_dir/signoff.log)
 if [ "$verdict" != "SIGNOFF PASS" ]; then
     results[-1]="signoff FAIL ($verdict)"

@@ -2,6 +2,8 @@
 set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/scan_order.tcl
+source flow/ldpc_dec/clock_macros.tcl
+source flow/ldpc_dec/hold.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 
 open_stage 5_dpl
@@ -75,6 +77,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints constraints/ldpc_dec_func.sdc
 
+# Clock the macros and the register leaves near the flops' mean arrival
+retap_clock_sinks 20.0
+estimate_parasitics -placement
+
 # Buffer the clock pins far from their leaf buffer
 # A flop placed beside its port, such as the first reset synchronizer stage,
 # can end a leaf 100 um from its buffer, where the slew at its clock pin
@@ -84,6 +90,7 @@ read_constraints constraints/ldpc_dec_func.sdc
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$iterm getInst] getLocation] x y
@@ -101,7 +108,7 @@ foreach item $far_pins {
 puts "buffered [llength $far_pins] clock pins far from their leaf buffer"
 
 # Order the scan chains by clock leaf
-order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
+order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt 30.0
 estimate_parasitics -placement
 
 read_constraints constraints/ldpc_dec_func.sdc
@@ -112,14 +119,19 @@ report_clock_skew -digits 1
 # which adds the shift paths through SI. Their setup belongs to the slower
 # shift clock. With scan_en released the clock gates time differently, so
 # the first pass is needed for the functional paths. The delay cells are
-# freed for the hold repair, where one replaces several buffers. A hold
-# buffer must leave 50 ps of setup slack, because routing took up to 40 ps
-# from the placement estimate, and a buffer on a shared launch net then
-# cost the critical path its margin.
+# freed for the hold repair, where one replaces several buffers. Each
+# failing path first gets its delay cell on the input pin nearest its
+# endpoint whose setup slack keeps 100 ps beyond the cell's slow delay
+# (hold.tcl), so no cell lands on a net that a near-critical path uses: in
+# run 14 four cells on the record macros' write data cost 101 ps of setup
+# after routing, which took up to 100 ps from this stage's estimate on those
+# paths. repair_timing then mends what is left, keeping 50 ps of setup.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold_on_branches hold_cts_branch 10 100
 repair_timing -hold -hold_margin 10 -setup_margin 50
 unset_case_analysis [get_ports scan_en]
+repair_hold_on_branches hold_cts_shift 10 100
 repair_timing -hold -hold_margin 10 -setup_margin 50
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use

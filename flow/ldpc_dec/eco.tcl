@@ -2,6 +2,7 @@
 set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/eco_timing.tcl
+source flow/ldpc_dec/hold.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 
 # Master, place and connections of a cell
@@ -14,6 +15,13 @@ proc cell_state {inst} {
         }
     }
     return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $pins]
+}
+
+# Two masters of one cell in different threshold flavours, whose layouts
+# differ only in the implant layers
+proc vt_twins {a b} {
+    set pattern {_ASAP7_75t_(L|SL|R)$}
+    return [expr {[regsub $pattern $a {}] eq [regsub $pattern $b {}]}]
 }
 
 open_stage 8_route
@@ -52,9 +60,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair setup by sizing and threshold swaps alone
+# Repair setup by threshold swaps, then by sizing
+# A swap between threshold flavours keeps every pin shape, so its nets keep
+# their wires, and most of run 14's setup misses went this way (48 swaps,
+# 2 resized cells). Sizing changes the pins and its nets are routed again.
 # A routed database has no global routes, and buffering stops on them
 # (RSZ-0074).
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
 
@@ -63,8 +75,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_
 # setup limit, so the paths that setup repair mended stay mended. The second
 # pass, with scan_en released, adds the shift paths through SI.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold_on_branches hold_eco_branch 5 30
 repair_timing -hold -hold_margin 5 -setup_margin 20
 unset_case_analysis [get_ports scan_en]
+repair_hold_on_branches hold_eco_shift 5 30
 repair_timing -hold -hold_margin 5 -setup_margin 20
 
 # Buffer the hold endpoints that repair left
@@ -94,10 +108,24 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lrange [dict get $before $name] 0 3] eq [lrange [cell_state $inst] 0 3]} {
+    set old_state [dict get $before $name]
+    set state [cell_state $inst]
+    if {[lrange $old_state 1 3] eq [lrange $state 1 3] && [vt_twins [lindex $old_state 0] [lindex $state 0]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+# The router found no access point on the pin of an untouched flop
+# (DRT-1231) when a new cell stood against it, so new and resized cells keep
+# a site free on each side.
+set loose {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        lappend loose [$inst getName]
+    }
+}
+if {[llength $loose]} {
+    set_placement_padding -instances [get_cells $loose] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -112,6 +140,7 @@ puts "cells held in place: [llength $locked]"
 # those pins alone.
 set touched [dict create]
 set changed {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [cell_state $inst]
@@ -122,6 +151,12 @@ foreach inst [$block getInsts] {
         dict unset before $name
         if {$old_state eq $state} continue
         set old_pins [lindex $old_state 4]
+        # A swap between threshold flavours keeps every pin shape, so the
+        # wires stay as they are
+        if {[lrange $old_state 1 4] eq [lrange $state 1 4] && [vt_twins [lindex $old_state 0] [lindex $state 0]]} {
+            incr vt_swaps
+            continue
+        }
         if {[lrange $old_state 0 3] eq [lrange $state 0 3]} {
             foreach {pin net_name} $old_pins {
                 if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net_name} {
@@ -182,6 +217,7 @@ foreach inst [$block getInsts] {
         break
     }
 }
+puts "cells swapped to another threshold in place: $vt_swaps"
 puts "cells changed: [llength $changed], neighbours within 1 um: $neighbours"
 
 # Drop their wires

@@ -1,6 +1,7 @@
 # ldpc_dec global routing
 set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
+source flow/ldpc_dec/hold.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 
 open_stage 6_cts
@@ -21,16 +22,22 @@ report_timing_summary $build_dir/reports/7_grt_timing_before.txt 200
 # scan_en is released for the design repair, so that its nets are sized, and
 # for a second hold repair, which adds the shift paths through SI. Their setup
 # belongs to the slower shift clock.
-# The design repair keeps 20% of slew and capacitance in hand for the
-# routed wires, which ran 153 pins over the slew limit in run 13.
+# The design repair keeps 30% of slew and 10% of capacitance in hand for
+# the routed wires. Run 13 ran 153 pins over the slew limit after routing;
+# run 14, repaired with 20% in hand, still ran 53 over, up to 11% beyond the
+# limit, most of them on two nets of 56 and 84 loads behind one BUFx24 each.
+# A fanout limit of 32 splits such nets into trees.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold_on_branches hold_grt_branch 10 60
 repair_timing -hold -hold_margin 10 -setup_margin 25
 unset_case_analysis [get_ports scan_en]
+repair_hold_on_branches hold_grt_shift 10 60
 repair_timing -hold -hold_margin 10 -setup_margin 25
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
@@ -46,5 +53,6 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
     > $build_dir/reports/7_grt_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $build_dir/reports/7_grt_hold.txt
 puts [format "hold worst slack %.1f ps" [worst_slack -min]]
+report_hold_cells $build_dir/reports/7_grt_hold_cells.txt 25
 report_placement $build_dir/reports/7_grt_placement.txt
 save_stage 7_grt

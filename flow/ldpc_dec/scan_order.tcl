@@ -3,19 +3,27 @@
 # Order each chain by clock leaf after the tree is built
 # The flops of one leaf net follow each other, leaves in the order in which
 # the chain first reaches them, so only the junctions between leaves see the
-# skew between them. The first and last flop of a chain keep their places,
-# since the scan_in and scan_out paths were buffered to them in placement.
-proc order_chains_by_leaf {placed_report report} {
+# skew between them. The first and last flop of a chain are port registers,
+# which the clocks check holds near the mean clock arrival. Each end moves to
+# the flop of its chain within end_reach of it whose clock arrival lies
+# nearest the flops' mean, so the scan_in and scan_out paths, buffered to the
+# ends in placement, keep about their length. Run 14 kept the ends from
+# placement, and two chain ends in late lane leaves lay 68.6 ps from the
+# mean.
+proc order_chains_by_leaf {placed_report report end_reach} {
     set block [ord::get_db_block]
     set chains [read_scan_chains $placed_report]
     set channel [open $report.part w]
     set junctions 0
     set chain 0
     set freed_nets {}
+    set mean [flop_mean_arrival]
+    set moved_ends 0
     foreach members $chains {
         set in_net [[[lindex $members 0] findITerm SI] getNet]
-        set first [lindex $members 0]
-        set last [lindex $members end]
+        set first [chain_end_near_mean $members [lindex $members 0] [lindex $members end] $mean $end_reach]
+        set last [chain_end_near_mean $members [lindex $members end] $first $mean $end_reach]
+        incr moved_ends [expr {($first ne [lindex $members 0]) + ($last ne [lindex $members end])}]
         set first_leaf [[[$first findITerm CLK] getNet] getName]
         set last_leaf [[[$last findITerm CLK] getNet] getName]
         set leaves [dict create $first_leaf {}]
@@ -62,7 +70,27 @@ proc order_chains_by_leaf {placed_report report} {
     close $channel
     file rename -force $report.part $report
     remove_unloaded_buffers $freed_nets
-    puts "ordered $chain chains by clock leaf, $junctions junctions between leaves"
+    puts "ordered $chain chains by clock leaf, $junctions junctions between leaves, $moved_ends chain ends moved"
+}
+
+# The flop of a chain within reach of its present end whose clock arrival
+# lies nearest the mean; a synchronizer's first stage never ends a chain
+proc chain_end_near_mean {members current other mean reach} {
+    set arrival [get_property [get_pins [$current getName]/CLK] arrival_max_rise]
+    set best $current
+    set best_distance [expr {abs($arrival - $mean)}]
+    lassign [$current getLocation] x0 y0
+    foreach inst $members {
+        if {$inst eq $other || [string match *stage1* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) > [dbu $reach]} continue
+        set distance [expr {abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean)}]
+        if {$distance < $best_distance - 5.0} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 # Read the chain report into lists of instances

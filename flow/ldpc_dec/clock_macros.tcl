@@ -1,0 +1,160 @@
+# ldpc_dec macro clock taps after the clock tree
+
+# Mean late clock arrival of the flops at the slow corner
+proc flop_mean_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no clocked flops to take the mean arrival from"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Clock arrival of a tap: a macro clock pin's own, or the mean over the
+# register clock pins that a leaf buffer drives
+proc tap_arrival {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+    set sum 0.0
+    set count 0
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "CLK"} continue
+        set sum [expr {$sum + [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+            arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / max($count, 1)}]
+}
+
+# Move each clock tap to the tree node whose arrival is nearest the flops'
+# mean
+# The tree builder hangs the macros on a tree of their own and balances it,
+# and the ungated registers, with chains of delay buffers against the latest
+# register leaves. In run 14 the macros were clocked 45 ps after the flops'
+# mean on average and up to 92 ps, and the ungated port registers up to 61 ps
+# after it, at the slow corner. A write port then needed about 100 ps of hold
+# delay at the fast corner, behind the long select nets of the same pins.
+# The taps are the macro clock pins and the inputs of the leaf buffers that
+# drive registers alone. Each is moved up its chain of buffers to the node
+# whose arrival, plus the delay from the present driver to the tap's sinks,
+# comes nearest the mean. Only nodes whose driver stands within reach of the
+# present driver are taken, so the wire keeps its length: a node 100 um away
+# put a bank's read clock 180 ps late. A tap whose sinks then lie farther from
+# the mean than before goes back, and buffers left without loads are removed.
+proc retap_clock_sinks {reach} {
+    set block [ord::get_db_block]
+    set target [flop_mean_arrival]
+    puts [format "flops' mean clock arrival %.1f ps" $target]
+    set taps {}
+    set macro_taps 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                    lappend taps $iterm
+                    incr macro_taps
+                }
+            }
+            continue
+        }
+        if {![string match BUF* [$master getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+        set input [$inst findITerm A]
+        if {[$input getNet] eq "NULL"} continue
+        # A leaf drives flops, and perhaps the tree builder's dummy loads,
+        # whose outputs drive nothing
+        set leaf 1
+        set loads 0
+        foreach load [$output getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_inst [$load getInst]
+            if {[string match *DF* [[$load_inst getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+                incr loads
+                continue
+            }
+            set driven 0
+            foreach other [$load_inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    set driven 1
+                }
+            }
+            if {$driven} {
+                set leaf 0
+                break
+            }
+        }
+        if {$leaf && $loads} {
+            lappend taps $input
+        }
+    }
+    puts "clock taps: $macro_taps macro clock pins, [expr {[llength $taps] - $macro_taps}] leaf buffers"
+
+    # Plan every move before any change, since a change invalidates arrivals
+    set plans {}
+    foreach iterm $taps {
+        set arrival [tap_arrival $iterm]
+        set net [$iterm getNet]
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x0 y0
+        set below [expr {$arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
+        set best [list $net $arrival]
+        # Walk up the buffers towards clk
+        while {[string match BUF* [[$driver getMaster] getName]]} {
+            set up_net [[$driver findITerm A] getNet]
+            set up_driver [$up_net getFirstOutput]
+            if {$up_driver eq "NULL"} break
+            set up_inst [$up_driver getInst]
+            if {![string match BUF* [[$up_inst getMaster] getName]]} break
+            set driver $up_inst
+            lassign [$up_inst getLocation] x y
+            if {abs($x - $x0) + abs($y - $y0) > [dbu $reach]} continue
+            set guess [expr {[get_property [get_pins [$up_inst getName]/Y] arrival_max_rise] + $below}]
+            if {abs($guess - $target) < abs([lindex $best 1] - $target) - 5.0} {
+                set best [list $up_net $guess]
+            }
+        }
+        lappend plans [list $iterm $arrival {*}$best]
+    }
+    set moves {}
+    foreach plan $plans {
+        lassign $plan iterm arrival net guess
+        if {$net eq [$iterm getNet]} continue
+        lappend moves [list $iterm $arrival [$iterm getNet] $net $guess]
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    # Keep the moves that brought a tap nearer the mean
+    estimate_parasitics -placement
+    set kept 0
+    set freed {}
+    foreach move $moves {
+        lassign $move iterm arrival old_net net guess
+        set now [tap_arrival $iterm]
+        if {abs($now - $target) < abs($arrival - $target)} {
+            incr kept
+            lappend freed $old_net
+            set verdict kept
+        } else {
+            $iterm disconnect
+            $iterm connect $old_net
+            set verdict "moved back"
+        }
+        puts [format "  %s/%s: %.1f ps, on %s %.1f ps (about %.1f): %s" [plain_name [[$iterm getInst] getName]] \
+            [[$iterm getMTerm] getName] $arrival [$net getName] $now $guess $verdict]
+    }
+    puts "moved $kept of [llength $taps] clock taps towards the mean arrival"
+    remove_unloaded_buffers $freed
+}
