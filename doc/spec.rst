@@ -447,14 +447,38 @@ sinks within 50 um, each driven by a ``BUFx8`` to ``BUFx16f``. A leaf of 20
 ``SDFH`` clock pins and about 100 um of wire loads its buffer with about
 30 fF, which keeps every clock pin near 45 ps of slew at the typical corner
 against the limit of 60 ps. A lane group's gate drives about 96 leaf buffers
-through two levels. The tree builder balances the gate tree against the
-register tree with a chain of ``BUFx24`` delay buffers ahead of the register
-tree, and pads single gates the same way. A flop more than 60 um from its
-leaf buffer gets a ``BUFx4`` beside it.
+through two levels. A flop more than 60 um from its leaf buffer gets a
+``BUFx4`` beside it.
 
-The macros stay on the gate tree, where the builder balances them with the
-gates. A macro hung on a register leaf was clocked up to 200 ps late,
-because only gated registers lie near the macros beside the lanes.
+The tree builder balances the macros, the register tree and single gates
+against the latest gated leaves with chains of ``BUFx24`` delay buffers, so
+in run 14 the macros were clocked 45 ps after the flops' mean on average
+(up to 92 ps) and the ungated port registers up to 61 ps after it at SS.
+After the tree is built, each clock tap is moved up its chain of buffers to
+the node whose arrival comes nearest the flops' mean: first the buffers that
+head a subtree below a delay chain (the register tree among them), then the
+macro clock pins and the leaf buffers. Only nodes within 20 um of the
+present driver are taken, so the last wire keeps its length, and a move
+that leaves the tap's sinks farther from the mean is undone. The macros then
+sit inside the registers' arrival window, and a write port needs less hold
+delay at FF behind the long select nets of the same pins.
+
+The first and last flop of each scan chain are port registers. After the
+tree, each chain end moves to the flop of its chain within 30 um whose
+clock arrival lies nearest the flops' mean, and the chain is ordered by
+clock leaf between them.
+
+Hold is repaired on the short branch: each failing path gets its delay cell
+on the input pin nearest its endpoint whose setup slack keeps a floor
+(100 ps after the tree, 30 ps in the routed ECO) beyond 2.5 times the
+shortfall, the slow delay of the cell. Only what is left goes to the
+repair's own endpoint cells, which keep 50 ps of setup after the tree and
+25 ps at global route, where the repair alone mends hold: a cell inserted
+by script reroutes the dirty nets each time, and 6,000 of them took over
+15 minutes. In run 14 four delay cells
+on the record macros' write data, which the row select nets also use, cost
+101 ps of setup after routing. ``7_grt_hold_cells.txt`` lists every delay
+cell on a path with less than 25 ps of setup slack.
 
 The tree is held to these targets on the routed design (``make
 check-clock-tree``, every corner, functional mode):

@@ -19,7 +19,7 @@ proc flop_mean_arrival {} {
 }
 
 # Clock arrival of a tap: a macro clock pin's own, or the mean over the
-# register clock pins that a leaf buffer drives
+# flop clock pins below a buffer, through buffers and clock gates
 proc tap_arrival {iterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
@@ -27,11 +27,25 @@ proc tap_arrival {iterm} {
     }
     set sum 0.0
     set count 0
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$load isInputSignal] || [[$load getMTerm] getName] ne "CLK"} continue
-        set sum [expr {$sum + [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-            arrival_max_rise]}]
-        incr count
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            set pin [[$load getMTerm] getName]
+            if {[string match *DF* $master] && $pin eq "CLK"} {
+                set sum [expr {$sum + [get_property [get_pins [$load_inst getName]/CLK] arrival_max_rise]}]
+                incr count
+            } elseif {[string match BUF* $master] && $pin eq "A"} {
+                lappend nets [[$load_inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                lappend nets [[$load_inst findITerm GCLK] getNet]
+            }
+        }
     }
     return [expr {$sum / max($count, 1)}]
 }
@@ -56,6 +70,7 @@ proc retap_clock_sinks {reach} {
     set target [flop_mean_arrival]
     puts [format "flops' mean clock arrival %.1f ps" $target]
     set taps {}
+    set tops {}
     set macro_taps 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -73,6 +88,14 @@ proc retap_clock_sinks {reach} {
         if {$output eq "NULL" || [llength [$output getBTerms]]} continue
         set input [$inst findITerm A]
         if {[$input getNet] eq "NULL"} continue
+        # The first buffer below a chain of delay buffers heads a subtree
+        # that the chain holds back as a whole
+        set input_driver [[$input getNet] getFirstOutput]
+        if {$input_driver ne "NULL" && [string match delaybuf* [[$input_driver getInst] getName]]
+                && ![string match delaybuf* [$inst getName]]} {
+            lappend tops $input
+            continue
+        }
         # A leaf drives flops, and perhaps the tree builder's dummy loads,
         # whose outputs drive nothing
         set leaf 1
@@ -99,8 +122,14 @@ proc retap_clock_sinks {reach} {
             lappend taps $input
         }
     }
-    puts "clock taps: $macro_taps macro clock pins, [expr {[llength $taps] - $macro_taps}] leaf buffers"
+    puts "clock taps: $macro_taps macro clock pins, [expr {[llength $taps] - $macro_taps}] leaf buffers,\
+        [llength $tops] buffers below a chain of delay buffers"
+    retap_pass $tops $target $reach
+    retap_pass $taps $target $reach
+}
 
+# Move the taps towards the target arrival
+proc retap_pass {taps target reach} {
     # Plan every move before any change, since a change invalidates arrivals
     set plans {}
     foreach iterm $taps {

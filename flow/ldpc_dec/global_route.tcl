@@ -33,11 +33,13 @@ set_max_fanout 32 [current_design]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
+# The clock tree stage put its delay cells on the short branches. Here
+# repair_timing mends what is left, since a cell inserted by script reroutes
+# the dirty nets globally each time (one pass of 6,000 cells ran over 15
+# minutes).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_hold_on_branches hold_grt_branch 10 60
 repair_timing -hold -hold_margin 10 -setup_margin 25
 unset_case_analysis [get_ports scan_en]
-repair_hold_on_branches hold_grt_shift 10 60
 repair_timing -hold -hold_margin 10 -setup_margin 25
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
