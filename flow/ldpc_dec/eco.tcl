@@ -52,52 +52,16 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_macro_extension 2
 global_route -start_incremental
 
-# Repair slew and capacitance
-# scan_en is released, so that the scan-enable nets are sized too. The 10%
-# margins cover the gap between this extraction and sign-off's own, which
-# read one output at 23.1 fF against its 23.04 fF limit at the fast corner.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-
-# Repair setup by threshold swaps, then by sizing
-# A swap between threshold flavours keeps every pin shape, so its nets keep
-# their wires, and most of run 14's setup misses went this way (48 swaps,
-# 2 resized cells). Sizing changes the pins and its nets are routed again.
-# A routed database has no global routes, and buffering stops on them
-# (RSZ-0074).
+# Repair setup by threshold swaps alone
+# A swap between threshold flavours keeps every pin shape, so every net
+# keeps its wires and the router is not needed. Run 15's routed ECO with
+# sizing, buffers and delay cells (267 cells changed) needed 5,211 nets routed
+# again, its own and their neighbours', and that routing stopped in its first
+# pass (DRT-1231 on g_lane[24].u_lane.q_line[23]_reg/SE, a pin of a
+# neighbour's scan enable net), as run 14's had twice. On run 15 the swaps
+# alone mended every setup miss on the estimate, and the hold and slew misses
+# that need new cells stay open.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap
-
-# Repair hold with delay cells at the failing endpoints
-# The setup margin keeps the delay cells off every path within 20 ps of its
-# setup limit, so the paths that setup repair mended stay mended. The second
-# pass, with scan_en released, adds the shift paths through SI.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_hold_on_branches hold_eco_branch 5 30
-repair_timing -hold -hold_margin 5 -setup_margin 20
-unset_case_analysis [get_ports scan_en]
-repair_hold_on_branches hold_eco_shift 5 30
-repair_timing -hold -hold_margin 5 -setup_margin 20
-
-# Buffer the hold endpoints that repair left
-set hold_cell HB2xp67_ASAP7_75t_L
-set index 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack < 40} {
-        puts "hold left at [get_full_name $pin]: setup slack $setup_slack ps leaves no room"
-        continue
-    }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [lmap value [$inst getLocation] {microns $value}] \
-        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    incr index
-}
-puts "hold buffers inserted by endpoint: $index"
-set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
 report_eco_timing $build_dir/reports/8_eco_repaired.txt
 
