@@ -60,8 +60,26 @@ global_route -start_incremental
 # pass (DRT-1231 on g_lane[24].u_lane.q_line[23]_reg/SE, a pin of a
 # neighbour's scan enable net), as run 14's had twice. On run 15 the swaps
 # alone mended every setup miss on the estimate, and the hold and slew misses
-# that need new cells stay open.
+# that need new cells stay open. The swap also took a hold delay cell,
+# HB4xp67, for a BUFx4 of another width, whose nets then had to be routed
+# again and stopped the router on the same pin, so the delay cells are held
+# as they are.
+set_dont_touch [get_cells -filter "ref_name =~ HB*" *]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+unset_dont_touch [get_cells -filter "ref_name =~ HB*" *]
+
+# Undo any swap to a master of another footprint
+set undone 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set old_master [lindex [dict get $before $name] 0]
+    if {![vt_twins $old_master [[$inst getMaster] getName]]} {
+        replace_cell [get_cells $name] $old_master
+        incr undone
+    }
+}
+puts "swaps to another footprint undone: $undone"
 set_dont_use $dont_use
 report_eco_timing $build_dir/reports/8_eco_repaired.txt
 
