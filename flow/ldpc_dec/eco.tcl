@@ -46,11 +46,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
-# Track the nets that the repairs change
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-set_macro_extension 2
-global_route -start_incremental
+# No incremental global routing
+# With the global router tracking changes, the threshold swaps dropped the
+# wires of 36 nets on the swapped cells, and the router then stopped on
+# DRT-1231 routing them (run 15). The swaps need no routing, so the routed
+# wires are left alone.
 
 # Repair setup by threshold swaps alone
 # A swap between threshold flavours keeps every pin shape, so every net
@@ -214,9 +214,5 @@ foreach net_name [dict keys $touched] {
 }
 puts "nets routed again after the ECO: $rerouted"
 
-# Route the changed nets globally
-# eco_route.tcl routes them in detail in a session of its own, without the
-# timing data of this one.
-global_route -end_incremental
 report_placement $build_dir/reports/8_eco_placement.txt
 save_stage 8_eco_place
