@@ -117,9 +117,10 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
 
 # Timing ECO on the routed database
 # Parasitics are extracted in a session of their own, which never saves the
-# database, because extraction drops the router's patches. The repairs and
-# the routing of the changed nets run in two more sessions, and a last one
-# times the result on a fresh extraction.
+# database, because extraction drops the router's patches. The threshold
+# swaps run in a second session, a third routes any net that lost its wires
+# (none when only thresholds changed), and a last one times the result on a
+# fresh extraction.
 eco: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.key $(BUILD)/8_route.odb
 	$(call run_stage,8_eco_extract,$(OPENROAD) flow/ldpc_dec/eco_extract.tcl)

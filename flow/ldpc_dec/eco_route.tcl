@@ -1,8 +1,12 @@
-# ldpc_dec detailed routing of the ECO
+# ldpc_dec threshold swaps of the ECO on the routed database
 source flow/ldpc_dec/setup.tcl
 
-open_stage 8_eco_place
-set block [ord::get_db_block]
+# Two masters of one cell in different threshold flavours, whose layouts
+# differ only in the implant layers
+proc vt_twins {a b} {
+    set pattern {_ASAP7_75t_(L|SL|R)$}
+    return [expr {[regsub $pattern $a {}] eq [regsub $pattern $b {}]}]
+}
 
 # Signal nets without wires
 proc unrouted_nets {block} {
@@ -15,30 +19,38 @@ proc unrouted_nets {block} {
     return $count
 }
 
-# Route the nets whose wires the ECO dropped
-# The router keeps the wires of every other net, but it still reads and
-# checks the whole die, so it needs about the memory of a full routing run
-# and must not run beside one. When the ECO only swapped thresholds, no net
-# lost its wires and the router is not run.
-set dropped [unrouted_nets $block]
-if {$dropped > 0} {
-    puts "$dropped nets to route"
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set markers [drt::detailed_route_num_drvs]
-    if {$markers > 0} {
-        error "detailed routing of the ECO left $markers markers"
+open_stage 8_route
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Make the swaps that eco.tcl chose
+# This session has no global router and no resizer, so no net loses its
+# wires: a swap between threshold flavours keeps every pin shape.
+set channel [open $build_dir/8_eco_swaps.txt r]
+set swaps 0
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split [string trim $line] " "] name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "8_eco_swaps.txt: no instance $name or master $master_name"
     }
-} else {
-    puts "no net lost its wires in the ECO, so the router is not run"
+    if {![vt_twins [[$inst getMaster] getName] $master_name]} {
+        error "8_eco_swaps.txt: $name is [[$inst getMaster] getName], not a threshold twin of $master_name"
+    }
+    $inst swapMaster $master
+    incr swaps
 }
+close $channel
+puts "threshold swaps made: $swaps"
 
 # Stop on a signal net without wires
 set unrouted [unrouted_nets $block]
 if {$unrouted > 0} {
     error "$unrouted nets have no wires after the ECO"
 }
-puts "every signal net is routed"
+puts "every signal net keeps its wires"
 
 global_connect
 check_supplies 0
