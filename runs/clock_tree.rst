@@ -149,3 +149,91 @@ What is open: lane group 4's late leaves, and with them the ends of chains 6
 and 7, the register tree's delay chain, and the delay buffers that the tree
 builder still inserts (70 in run 14). A trunk of the project's own, with the gates fed at equal delay and
 their subtrees built to one depth, is the next step.
+
+Run 15: taps moved to the mean, chain ends near it, hold on the short branch
+-----------------------------------------------------------------------------
+
+Run 14's routed report showed why its record macros' write data missed
+setup by 101 ps: the tree builder clocked ``u_rec.g_ram[1]`` through seven
+``BUFx24`` delay buffers and a far-pin ``BUFx4``, 104 ps after the record
+registers at FF, so each write bit needed about 100 ps of hold delay, and
+the hold repair put it as four ``HB4xp67`` cells in series on the net that
+the row select path also uses. After routing those bits held hold by 150 ps
+at FF and missed setup by 101 ps at SS. Run 15 changes three things after
+the tree, all in ``flow/ldpc_dec/clock.tcl``:
+
+a. Clock taps (``clock_macros.tcl``). Each macro clock pin and each leaf
+   buffer that drives flops alone, and before them each buffer that heads a
+   subtree below a delay chain, is moved up its chain of buffers to the node
+   whose arrival comes nearest the flops' mean, within 20 um of its present
+   driver. A move that leaves the tap farther from the mean is undone. The
+   first trial took any node up the chain and put 8 bank clock pins on a
+   delay buffer 100 um away: ``g_bank[1]``'s read clock went from 524 to
+   705 ps. With the 20 um reach, 7 of 16 subtree heads (the register tree's
+   ``clkbuf_regs_0_clk`` from 505 to 484 ps) and 39 of 1,421 macro pins and
+   leaves moved, among them 13 macro pins by 23 to 36 ps.
+b. Chain ends. Each chain's first and last flop moves to the flop of its
+   chain within 30 um whose arrival lies nearest the mean (22 ends moved).
+c. Hold on the short branch (``hold.tcl``). Each failing hold path gets its
+   delay cell on the input pin nearest its endpoint whose setup slack keeps
+   100 ps beyond 2.5 times the shortfall. The first trial put the cells at
+   the load instance's origin, which for a macro lies up to 84 um from its
+   pin: a ``HB4xp67`` then drove 17.5 fF and took 253 ps at SS, and setup
+   after the tree fell to -133.7 ps on the record write data. Placed at the
+   pin, 6,051 cells went on branches and repair_timing added 28.
+
+After the tree, on placement parasitics (``make check-clock-tree`` at SS on
+the clock tree stage's database, not routed):
+
+=============================  ==========  ===========  ==========  ===========
+Variant                        Flop mean   Flop skew    Port        Setup WNS
+                               (ps)        (ps)         spread (ps) (ps)
+=============================  ==========  ===========  ==========  ===========
+a without subtree heads, b, c  437.3       123.1        70.8        -90.9
+a, b, c (run 15)               433.8       121.3        69.4        -92.9
+=============================  ==========  ===========  ==========  ===========
+
+Moving the register tree's head brought ``u_in.dm_ready`` and
+``u_in.beat_valid`` from 70.8 to 52.2 ps and the ``do_data`` registers under
+25 ps of the mean. The spread left is the chain ends in lanes 16, 38 and 39,
+whose flops within 30 um all sit in late leaves (``g_lane[38].u_lane.old_signs[10]``
+69.4 ps), and the setup left is on ``scan_out[12]`` and ``scan_out[7]``,
+whose new ends lie farther from their ports. Hold at the end of the stage was
+-37.2 ps, on paths that the legalization of the new cells moved; global
+route repairs it. At global route, scripted cells proved too slow (one pass
+of 6,000 cells had not ended after 15 minutes, since each insertion routes
+the dirty nets again), so there repair_timing alone mends hold.
+
+At global route, run 15 gave -71.5 ps of setup at SS (TNS -807 ps, 30
+endpoints) and -15.4 ps of hold. Global routing's parasitics opened 2,055
+hold misses (worst -36.9 ps at ``g_bank[0].u_bank.u_ram_lo.u_macro/wdata_in[6]``),
+and repair_timing mended nearly all of them with a single delay cell,
+``hold22880``, on the launch net of ``u_ctrl.g_copy[4].last_r``, which the
+lane records' critical paths share. ``7_grt_hold_cells.txt`` names it::
+
+    delay cells: 7639, on paths with less than 25 ps of setup slack: 2
+      hold22880                                   -71.5
+      hold_cts_branch_586519951                     6.7
+
+So the same fault that the review of run 13 found (a hold cell on the
+shared launch net of ``last_r``) came back through the one repair left to
+repair_timing. The short-branch repair is the cure at global route too; it
+needs the cells inserted under placement parasitics with the routes brought
+up to date once a pass, which run 15 did not have.
+
+Run 16 (a trial to global route, from run 15's clock tree database) gave
+the short-branch repair to global route as well. Each pass plans its cells
+on global-route parasitics, inserts them under placement parasitics, and
+brings the routes up to date once with ``estimate_parasitics
+-global_routing``; repair_timing mends what is left. Two passes put 2,586
+cells on branches, after which repair_timing found no hold miss:
+
+=====================================  ==========  ==========  ===========
+Global route                           Setup WNS   Setup TNS   Hold
+=====================================  ==========  ==========  ===========
+run 15 (repair_timing alone)           -71.5 ps    -807 ps     -15.4 ps
+run 16 (short branch, then repair)     -7.1 ps     -55 ps      -9.8 ps
+=====================================  ==========  ==========  ===========
+
+Its delay cell report has no cell on a path below 6.7 ps of setup slack.
+The change is on main after the release commit; run 16 was not routed.

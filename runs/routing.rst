@@ -78,3 +78,34 @@ therefore also routes again the nets of every cell within 1 um of a changed
 one. Note that the router reads the whole die in every pass, so an ECO of a
 few hundred nets needs about the time and memory of a full routing run
 (16 minutes and 39 GB for its first pass).
+
+Run 14's second attempt, with those neighbours' nets routed again, stopped
+on the same pin. Run 15 routed clean in 69 minutes on 12 threads at a peak
+of 43.5 GB. Extracted, it missed setup by 86.0 ps at SS (47 endpoints) and
+hold by 18.5 ps at FF (134 endpoints), with 16 slew misses (``scan_en``
+released). The routed ECO, which now tries threshold swaps before sizing and
+puts its delay cells on the short branch, mended every class on its estimate:
+
+    slow  setup worst slack     5.7 ps, TNS      0.0 ps
+    fast  hold  worst slack     5.0 ps, TNS      0.0 ps
+    slew violations 0
+
+with 10 threshold swaps, 12 buffers and 254 delay cells. Those 267 changed
+cells and their neighbours within 1 um asked for 5,211 nets to be routed
+again, and the router stopped in its first pass, after 7 minutes::
+
+    [ERROR DRT-1231] Pin g_lane\[24\].u_lane.q_line\[23\]_reg/SE does not have access point
+
+on a neighbour's scan enable pin. Three attempts on two layouts have now
+stopped so. The ECO therefore keeps to threshold swaps, which change no pin
+shape, so no net loses its wires and the router is not run
+(``flow/ldpc_dec/eco_route.tcl`` checks that every signal net still has its
+wires). On run 15 the swaps alone cleared the setup misses on the estimate;
+the hold and slew misses, which need new cells, stay open.
+
+The cause of DRT-1231 is not known. In all three attempts the pin lay on a
+net that the ECO dropped for being near a changed cell or on one, and its
+flop stood untouched. What to try next: route with the neighbours' nets
+kept, give the router ``-min_access_points`` or a pin-access pass limited to
+the changed cells, or destroy every wire and route again from the guides
+(about 70 minutes here).

@@ -8,7 +8,8 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing, run 14 on 8 and 12.
+to global routing and 12 for detailed routing, run 14 and 15 on 8 and 12. Run 15 is the clean-checkout run of
+``make signoff`` on commit 003ffa0.
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -33,6 +34,8 @@ stand-in    global placement           (a)       (a)          open              
 14          clock tree                 -51.3     -146         -31.6                 18,146 um2, 49.7%
 14          global routing             -18.3     -191         -5.1   0              18,283 um2, 50.0%
 14          routed, flow's extraction  -101.3    -1,979       -7.4   0         0    18,283 um2, 50.0%
+15          clock tree                 -92.9     -148         -37.2                 17,944 um2, 49.4%
+15          global routing             -71.5     -807         -15.4  0              18,233 um2, 49.9%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
