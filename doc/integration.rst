@@ -113,8 +113,9 @@ VDD and VSS are pins on the block's M9 straps, at the width and pitch that
 ``flow/ldpc_dec/pdn.tcl`` states, with VDD one strap width and one spacing to
 the right of VSS. Your M9 straps must overlay the block's at the same width.
 The straps are 1.6 um wide, one of each net every 10.8 um, with VSS at
-5.36 um and VDD at 7.96 um from the block's origin modulo the pitch. Run 13,
-from which the views of this page were built, had them every 21.6 um. The
+5.36 um and VDD at 7.96 um from the block's origin modulo the pitch. The
+block's own drop is 0.754% on VSS and 0.759% on VDD in run 15's sign-off,
+fed from the whole M9 straps. The
 block's static drop budget is 1% a rail, which leaves 2% of the
 specification's 3% to the modem's grid and bumps.
 
@@ -131,9 +132,9 @@ modem's own. The abstracts carry the range of arrivals as
 Corner  Mean arrival (func)   Mean arrival        Range (func, rise)
                               (shift)
 ======  ====================  ==================  ===================
-SS      374.6 ps              403.7 ps            321.2 to 470.0 ps
-TT      296.3 ps              318.2 ps            256.5 to 382.9 ps
-FF      252.6 ps              271.2 ps            219.5 to 334.7 ps
+SS      382.9 ps              387.5 ps            324.4 to 477.4 ps
+TT      303.8 ps              307.1 ps            262.7 to 378.3 ps
+FF      259.7 ps              262.3 ps            223.4 to 321.9 ps
 ======  ====================  ==================  ===================
 
 The constraints of the project (``constraints/ldpc_dec_*.sdc``) find the
@@ -154,7 +155,7 @@ block's 16 chains into its own and times them at 100 MHz.
 
 ``write_timing_model`` leaves out the derates of the constraints (5% on cells
 and nets, 10% on the SRAMs) and writes one delay for each output arc, which is
-the late one. Its raw abstract was up to 37.5 ps optimistic for setup at the
+the late one. In run 13 its raw abstract was up to 37.5 ps optimistic for setup at the
 inputs and up to 80.6 ps optimistic for hold at the outputs at SS.
 ``flow/ldpc_dec/views_abstract.tcl`` therefore times the raw abstract with the
 same constraints as the flat block, and shifts each port's arcs by the
@@ -269,6 +270,8 @@ the views, and run
 What was run
 ------------
 
-The views and the figures above come from the routed database of run 13,
-which is not signed off (see the README). The drop-in has not been run against
+The views and the figures above come from the routed database of run 15
+(release 1.0), which is not signed off (see the README): it misses hold at
+FF by 18.5 ps on the bank macros' write ports, slew on 16 pins at SS and the
+port register spread (57.8 ps against 47.05 ps at SS). The drop-in has not been run against
 a modem floorplan, and nothing here was timed flat with four instances.

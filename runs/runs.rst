@@ -36,6 +36,9 @@ stand-in    global placement           (a)       (a)          open              
 14          routed, flow's extraction  -101.3    -1,979       -7.4   0         0    18,283 um2, 50.0%
 15          clock tree                 -92.9     -148         -37.2                 17,944 um2, 49.4%
 15          global routing             -71.5     -807         -15.4  0              18,233 um2, 49.9%
+15          routed, flow's extraction  -86.0     -1,246       -18.5  0         0    18,233 um2, 49.9%
+15          after ECO, sign-off        +5.7      0            -18.5  0         0    18,004 um2, 49.5%
+16 (trial)  global routing             -7.1      -55          -9.8   0              18,237 um2, 49.9%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -58,6 +61,11 @@ Records
 - ``signoff.rst``: run 13, the first whole sign-off run, and run 14.
 - ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
   run 14's grid.
+
+Run 15's last row gives the sign-off command's figures after the routed ECO's
+19 threshold swaps; ``signoff.csv`` holds the figures that ``signoff run
+--record`` wrote in that run. Run 16 is a trial of the short-branch hold
+repair at global route on run 15's clock tree database, not routed.
 
 The routed row of run 13 gives the sign-off command's figures (setup at SS,
 hold at FF, router markers). The routed row of run 14 gives the flow's own
