@@ -470,12 +470,14 @@ clock leaf between them.
 
 Hold is repaired on the short branch: each failing path gets its delay cell
 on the input pin nearest its endpoint whose setup slack keeps a floor
-(100 ps after the tree, 30 ps in the routed ECO) beyond 2.5 times the
+(100 ps after the tree, 60 ps at global route) beyond 2.5 times the
 shortfall, the slow delay of the cell. Only what is left goes to the
 repair's own endpoint cells, which keep 50 ps of setup after the tree and
-25 ps at global route, where the repair alone mends hold: a cell inserted
-by script reroutes the dirty nets each time, and 6,000 of them took over
-15 minutes. In run 14 four delay cells
+25 ps at global route. At global route the cells are planned on its
+parasitics and inserted under placement parasitics, with the routes brought
+up to date once a pass, since a cell inserted under global-route parasitics
+reroutes the dirty nets each time. The routed ECO adds no cells (see the
+README). In run 14 four delay cells
 on the record macros' write data, which the row select nets also use, cost
 101 ps of setup after routing. ``7_grt_hold_cells.txt`` lists every delay
 cell on a path with less than 25 ps of setup slack.

@@ -33,13 +33,18 @@ set_max_fanout 32 [current_design]
 repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
-# The clock tree stage put its delay cells on the short branches. Here
-# repair_timing mends what is left, since a cell inserted by script reroutes
-# the dirty nets globally each time (one pass of 6,000 cells ran over 15
-# minutes).
+# Hold is planned on global-route parasitics and repaired on the short
+# branch first. The cells go in under placement parasitics, since each
+# insertion under global-route parasitics routes the dirty nets again (one
+# pass of 6,000 cells ran over 15 minutes). Left to repair_timing alone, the
+# 2,055 misses that global routing opened were mended by one delay cell on
+# u_ctrl.g_copy[4].last_r, whose path to the lane records then missed setup
+# by 71.5 ps. repair_timing mends what is left.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_hold_on_branches hold_grt_branch 10 60 4 -global_routing
 repair_timing -hold -hold_margin 10 -setup_margin 25
 unset_case_analysis [get_ports scan_en]
+repair_hold_on_branches hold_grt_shift 10 60 4 -global_routing
 repair_timing -hold -hold_margin 10 -setup_margin 25
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use

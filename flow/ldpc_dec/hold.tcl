@@ -22,7 +22,7 @@ proc hold_cell_for {need} {
 # the shortfall, and the floor. A path without such a pin is left to
 # repair_timing. Each pass plans all its cells before it inserts any, and
 # runs until no failing path has a pin left to take a cell.
-proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4}} {
+proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4} {insert_parasitics ""}} {
     set block [ord::get_db_block]
     set total 0
     set left_over 0
@@ -67,6 +67,12 @@ proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4}} {
         }
         set left_over $skipped
         if {[dict size $plans] == 0} break
+        # Under global-route parasitics each insertion routes the dirty nets
+        # again, so the cells may go in under placement parasitics and the
+        # routes follow once for the whole pass.
+        if {$insert_parasitics ne ""} {
+            estimate_parasitics -placement
+        }
         dict for {pin_name need} $plans {
             # The cell goes beside the pin, which on a macro lies far from the
             # instance's origin
@@ -77,6 +83,9 @@ proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4}} {
             insert_buffer -buffer_cell [hold_cell_for $need] -load_pins $pin -location $location \
                 -buffer_name ${prefix}_${total} -net_name ${prefix}_net_$total
             incr total
+        }
+        if {$insert_parasitics ne ""} {
+            estimate_parasitics $insert_parasitics
         }
         puts "hold on branches, pass $pass: $failing failing endpoints, [dict size $plans] delay cells, $skipped without a pin with setup room"
     }
