@@ -96,12 +96,19 @@ again, and the router stopped in its first pass, after 7 minutes::
 
     [ERROR DRT-1231] Pin g_lane\[24\].u_lane.q_line\[23\]_reg/SE does not have access point
 
-on a neighbour's scan enable pin. Three attempts on two layouts have now
-stopped so. The ECO therefore keeps to threshold swaps, which change no pin
+on a neighbour's scan enable pin. With threshold swaps alone the router
+stopped twice more on the same pin: once because the swap had also traded
+the delay cell ``hold22880`` for a ``BUFx4`` of another width (89 nets to
+route), and once because the resizer, with the global router tracking its
+changes, had dropped the wires of 36 nets on the swapped cells. Five attempts
+on two layouts have now stopped so. The ECO therefore keeps to threshold swaps, which change no pin
 shape, so no net loses its wires and the router is not run
 (``flow/ldpc_dec/eco_route.tcl`` checks that every signal net still has its
-wires). On run 15 the swaps alone cleared the setup misses on the estimate;
-the hold and slew misses, which need new cells, stay open.
+wires). The swaps are chosen through the resizer with the delay cells held
+and written out, then made on the routed database in a session without the
+global router (``flow/ldpc_dec/eco_route.tcl``). On run 15, 19 swaps took
+setup from -86.0 to +5.7 ps at SS, which sign-off confirmed; the hold and
+slew misses, which need new cells, stay open.
 
 The cause of DRT-1231 is not known. In all three attempts the pin lay on a
 net that the ECO dropped for being near a changed cell or on one, and its

@@ -145,8 +145,8 @@ and cause.
 
 - The routed ECO makes threshold swaps only. With new cells (buffers for
   slew, delay cells for hold) its detailed routing stopped with DRT-1231 in
-  three attempts on two layouts, on pins of nets that the ECO had dropped
-  (run 14 twice, run 15 once, `runs/routing.rst`); even the swaps, made
+  every attempt, on pins of nets that the ECO had dropped (run 14 twice, run
+  15 three times, the last two on one pin, `runs/routing.rst`); even the swaps, made
   through the resizer with the global router tracking changes, dropped the
   wires of 36 nets. The ECO now chooses its swaps in one session and makes
   them on the routed database in another, without the global router. So the
