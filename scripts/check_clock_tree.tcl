@@ -108,8 +108,9 @@ foreach inst [$block getInsts] {
 }
 set lib_dir $platform_dir/lib/NLDM
 foreach vt [dict keys $flavours] {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+    # The kit holds two SIMPLE RVT views; the dates are those the flow reads
+    foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123} {
+        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
         if {[llength $files] != 1} {
             fail "expected one $group $vt $corner library, found [llength $files]"
         }

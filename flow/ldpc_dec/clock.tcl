@@ -4,7 +4,7 @@ source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/scan_order.tcl
 source flow/ldpc_dec/clock_macros.tcl
 source flow/ldpc_dec/hold.tcl
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE* *_ASAP7_75t_R}
 
 open_stage 5_dpl
 read_constraints constraints/ldpc_dec_func.sdc
@@ -108,7 +108,15 @@ foreach item $far_pins {
 puts "buffered [llength $far_pins] clock pins far from their leaf buffer"
 
 # Order the scan chains by clock leaf
-order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt 30.0
+order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt 60.0
+estimate_parasitics -placement
+
+# Clock the late port registers from higher in their branch
+# The constraints are read again first: without that, a trial on run 17's
+# placement read arrivals from before the leaf taps had moved and moved no
+# port register, where the same procedure on the saved tree moved them.
+read_constraints constraints/ldpc_dec_func.sdc
+retap_port_registers 20.0 40.0
 estimate_parasitics -placement
 
 read_constraints constraints/ldpc_dec_func.sdc

@@ -18,11 +18,11 @@ proc flop_mean_arrival {} {
     return [expr {$sum / $count}]
 }
 
-# Clock arrival of a tap: a macro clock pin's own, or the mean over the
+# Clock arrival of a tap: a macro or flop clock pin's own, or the mean over the
 # flop clock pins below a buffer, through buffers and clock gates
 proc tap_arrival {iterm} {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match *DF* [[$inst getMaster] getName]]} {
         return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
     }
     set sum 0.0
@@ -132,6 +132,7 @@ proc retap_clock_sinks {reach} {
 proc retap_pass {taps target reach} {
     # Plan every move before any change, since a change invalidates arrivals
     set plans {}
+    set unreached 0
     foreach iterm $taps {
         set arrival [tap_arrival $iterm]
         set net [$iterm getNet]
@@ -139,6 +140,7 @@ proc retap_pass {taps target reach} {
         lassign [$driver getLocation] x0 y0
         set below [expr {$arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
         set best [list $net $arrival]
+        set nodes 0
         # Walk up the buffers towards clk
         while {[string match BUF* [[$driver getMaster] getName]]} {
             set up_net [[$driver findITerm A] getNet]
@@ -149,13 +151,18 @@ proc retap_pass {taps target reach} {
             set driver $up_inst
             lassign [$up_inst getLocation] x y
             if {abs($x - $x0) + abs($y - $y0) > [dbu $reach]} continue
+            incr nodes
             set guess [expr {[get_property [get_pins [$up_inst getName]/Y] arrival_max_rise] + $below}]
             if {abs($guess - $target) < abs([lindex $best 1] - $target) - 5.0} {
                 set best [list $up_net $guess]
             }
         }
         lappend plans [list $iterm $arrival {*}$best]
+        if {$nodes == 0} {
+            incr unreached
+        }
     }
+    puts "clock taps without a buffer above them within $reach um: $unreached of [llength $taps]"
     set moves {}
     foreach plan $plans {
         lassign $plan iterm arrival net guess
@@ -186,4 +193,53 @@ proc retap_pass {taps target reach} {
     }
     puts "moved $kept of [llength $taps] clock taps towards the mean arrival"
     remove_unloaded_buffers $freed
+}
+
+# Clock pins of the port registers
+# A port register takes an input through logic at a data pin other than
+# the scan enable, or drives an output through logic. Inputs held by case
+# analysis and the clock are left out, as in the clocks check.
+proc port_register_clock_pins {} {
+    set registers [dict create]
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        dict set registers [$inst getName] $inst
+    }
+    foreach port [all_inputs -no_clocks] {
+        if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_property $pin is_port] || [get_property $pin lib_pin_name] eq "SE"} continue
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            dict set registers [$inst getName] $inst
+        }
+    }
+    set pins {}
+    foreach inst [dict values $registers] {
+        if {![string match *DF* [[$inst getMaster] getName]]} continue
+        lappend pins [$inst findITerm CLK]
+    }
+    return $pins
+}
+
+# Move the clock pins of late port registers up their buffer chains
+# The clocks check holds each port register within 47.05 ps of the flops'
+# mean arrival at the slow corner. A chain end in a late lane leaf cannot be
+# mended by the chain order alone: in run 15 every flop of chain 7 within
+# 100 um of its ends lay 38 ps or more after the mean. A port register later
+# than the mean by more than late_limit is moved, alone, to the buffer
+# output above its leaf whose arrival comes nearest the mean, within reach
+# of its present driver.
+proc retap_port_registers {late_limit reach} {
+    set target [flop_mean_arrival]
+    set pins [port_register_clock_pins]
+    set late {}
+    foreach iterm $pins {
+        if {[tap_arrival $iterm] - $target > $late_limit} {
+            lappend late $iterm
+        }
+    }
+    puts [format "port registers: %d, later than the mean by more than %.0f ps: %d" \
+        [llength $pins] $late_limit [llength $late]]
+    retap_pass $late $target $reach
 }

@@ -3,7 +3,8 @@ set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/eco_timing.tcl
 source flow/ldpc_dec/hold.tcl
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+source flow/ldpc_dec/eco_swaps.tcl
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE* *_ASAP7_75t_R}
 
 # Master, place and connections of a cell
 proc cell_state {inst} {
@@ -86,6 +87,17 @@ foreach inst [$block getInsts] {
 }
 puts "swaps to another footprint undone: $undone"
 set_dont_use $dont_use
+
+# Mend slew and hold by threshold swaps
+# The last hold and slew misses need new cells by nature, but routing them
+# stopped five times (DRT-1231), so they are mended by swaps where a swap
+# reaches: a net over the slew limit gets a faster driver, and a path that
+# misses hold gets its cells slowed nearest the endpoint first, each only
+# where 40 ps of setup slack stand at its outputs. The paths aim at 3 ps of
+# hold slack, since the extraction here read run 15's hold within 1 ps of
+# sign-off.
+slew_swaps
+hold_swaps 3.0 40.0
 report_eco_timing $build_dir/reports/8_eco_repaired.txt
 
 # Write the swaps

@@ -2,7 +2,7 @@
 set flow_corners {slow fast}
 source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/hold.tcl
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE* *_ASAP7_75t_R}
 
 open_stage 6_cts
 set_dont_use $dont_use
@@ -39,9 +39,10 @@ repair_timing -setup -repair_tns 100
 # pass of 6,000 cells ran over 15 minutes). Left to repair_timing alone, the
 # 2,055 misses that global routing opened were mended by one delay cell on
 # u_ctrl.g_copy[4].last_r, whose path to the lane records then missed setup
-# by 71.5 ps. repair_timing mends what is left.
+# by 71.5 ps. repair_timing mends what is left. The macros' data pins keep
+# 20 ps more, which routing and legalizing took from them in runs 15 and 16.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_hold_on_branches hold_grt_branch 10 60 4 -global_routing
+repair_hold_on_branches hold_grt_branch 10 60 4 -global_routing 20
 repair_timing -hold -hold_margin 10 -setup_margin 25
 unset_case_analysis [get_ports scan_en]
 repair_hold_on_branches hold_grt_shift 10 60 4 -global_routing

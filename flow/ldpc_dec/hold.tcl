@@ -22,7 +22,11 @@ proc hold_cell_for {need} {
 # the shortfall, and the floor. A path without such a pin is left to
 # repair_timing. Each pass plans all its cells before it inserts any, and
 # runs until no failing path has a pin left to take a cell.
-proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4} {insert_parasitics ""}} {
+# A macro data pin may ask for macro_extra ps beyond the margin: the cells
+# that run 16 put before the bank macros at global route fell 20 ps short
+# there once they were legalized and routed, and run 15 routed its bank
+# write ports 3 ps worse than global routing had estimated.
+proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4} {insert_parasitics ""} {macro_extra 0.0}} {
     set block [ord::get_db_block]
     set total 0
     set left_over 0
@@ -33,9 +37,15 @@ proc repair_hold_on_branches {prefix hold_margin setup_floor {passes 4} {insert_
         # Read the paths out before any slack query, which may time the
         # design again and free the path ends
         set paths {}
-        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
-                -endpoint_path_count 1] {
-            set need [expr {$hold_margin - [get_property $path_end slack]}]
+        foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $macro_extra}] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set margin $hold_margin
+            set end_iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+            if {$end_iterm ne "NULL" && [[[$end_iterm getInst] getMaster] isBlock]} {
+                set margin [expr {$hold_margin + $macro_extra}]
+            }
+            set need [expr {$margin - [get_property $path_end slack]}]
+            if {$need <= 0.0} continue
             set pins {}
             foreach point [lrange [get_property $path_end points] 1 end] {
                 set pin [get_property $point pin]

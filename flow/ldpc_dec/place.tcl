@@ -2,7 +2,7 @@
 source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/scan.tcl
 set place_step $::env(PLACE_STEP)
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE* *_ASAP7_75t_R}
 
 if {$place_step eq "global"} {
     open_stage 3_pdn

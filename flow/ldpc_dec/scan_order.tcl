@@ -9,7 +9,10 @@
 # nearest the flops' mean, so the scan_in and scan_out paths, buffered to the
 # ends in placement, keep about their length. Run 14 kept the ends from
 # placement, and two chain ends in late lane leaves lay 68.6 ps from the
-# mean.
+# mean. Run 15 took ends within 30 um and still had three 51 to 58 ps after
+# it; its routed arrivals showed, for every chain but chain 7, a flop within
+# 60 um less than 18 ps from the mean. A longer scan_in or scan_out wire
+# costs nothing at the shift clock's 10 ns.
 proc order_chains_by_leaf {placed_report report end_reach} {
     set block [ord::get_db_block]
     set chains [read_scan_chains $placed_report]

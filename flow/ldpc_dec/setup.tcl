@@ -63,7 +63,9 @@ set supply_top_layers {M8 M9}
 # Read the timing views, LVT first
 # Placement reads the slow corner alone. The stages from the clock tree on
 # set flow_corners to {slow fast} before this file, to repair hold at the fast
-# corner too.
+# corner too. RVT is read for the routed ECO, which may slow a cell on a
+# short path by a threshold swap alone; every stage that repairs keeps RVT
+# in its dont_use list.
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram_256x64}
 if {![info exists flow_corners]} {
@@ -78,7 +80,7 @@ foreach corner $flow_corners {
     if {[llength $flow_corners] > 1} {
         set corner_args [list -corner $corner]
     }
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
         read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
         read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz

@@ -1,0 +1,148 @@
+# ldpc_dec threshold swaps of the routed ECO for hold and slew
+#
+# A swap between threshold flavours of one cell keeps every pin shape, so
+# the routed wires stay as they are. Hold is mended by slowing cells on the
+# failing paths (SLVT to LVT, LVT to RVT) where their setup slack allows,
+# slew by speeding the driver of each net over the limit (RVT to LVT, LVT to
+# SLVT).
+
+# The master of the next slower or faster flavour of a cell, or ""
+proc vt_neighbour {master direction} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+        return ""
+    }
+    set order {SL L R}
+    set index [lsearch -exact $order $flavour]
+    incr index [expr {$direction eq "slower" ? 1 : -1}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set twin $stem[lindex $order $index]
+    if {![llength [get_lib_cells -quiet */$twin]]} {
+        return ""
+    }
+    return $twin
+}
+
+# Worst setup slack through any output pin of an instance, in ps
+proc instance_setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Slow the cells of each failing hold path
+# Each pass reads every path at the fast corner that misses hold by more
+# than the margin allows, and slows the cell nearest its endpoint that has a
+# slower flavour and at least setup_floor ps of setup slack at its outputs.
+# The clock tree is never touched: the paths' points start at the launch
+# register's clock pin. Passes repeat until no path has such a cell left.
+proc hold_swaps {hold_margin setup_floor {passes 8}} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        # Read the paths out before any slack query frees the path ends
+        set paths {}
+        foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set cells {}
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL"} {
+                    lappend cells [$iterm getInst]
+                }
+            }
+            lappend paths [lreverse $cells]
+        }
+        if {![llength $paths]} break
+        set chosen [dict create]
+        set stuck 0
+        foreach cells $paths {
+            set found 0
+            foreach inst $cells {
+                if {[dict exists $chosen [$inst getName]]} {
+                    set found 1
+                    break
+                }
+                set master [[$inst getMaster] getName]
+                if {[[$inst getMaster] isBlock]} continue
+                set slower [vt_neighbour $master slower]
+                if {$slower eq ""} continue
+                if {[instance_setup_slack $inst] < $setup_floor} continue
+                dict set chosen [$inst getName] $slower
+                set found 1
+                break
+            }
+            if {!$found} {
+                incr stuck
+            }
+        }
+        dict for {name master} $chosen {
+            replace_cell [get_cells $name] $master
+        }
+        incr total [dict size $chosen]
+        puts [format "hold swaps, pass %d: %d paths under %.1f ps, %d cells slowed, %d paths without a cell to slow, hold worst slack %.1f ps" \
+            $pass [llength $paths] $hold_margin [dict size $chosen] $stuck [worst_slack -min -corner fast]]
+        if {![dict size $chosen]} break
+    }
+    puts "hold swaps: $total cells slowed"
+    return $total
+}
+
+# Speed the drivers of nets over the slew or capacitance limit
+# scan_en is released, since sign-off counts the scan-enable tree in both
+# modes.
+proc slew_swaps {{passes 3}} {
+    set total 0
+    unset_case_analysis [get_ports scan_en]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set drivers [dict create]
+        set report $::build_dir/reports/8_eco_slew_pass$pass.txt
+        report_check_types -max_slew -max_capacitance -violators > $report
+        set pins {}
+        set channel [open $report r]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                lappend pins $name
+            }
+        }
+        close $channel
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$pin eq "" && [get_ports -quiet $name] ne ""} continue
+            if {$pin eq ""} {
+                error "slew swaps: no pin $name"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set faster [vt_neighbour [[$inst getMaster] getName] faster]
+            if {$faster ne ""} {
+                dict set drivers [$inst getName] $faster
+            }
+        }
+        if {![dict size $drivers]} break
+        dict for {name master} $drivers {
+            replace_cell [get_cells $name] $master
+        }
+        incr total [dict size $drivers]
+        puts [format "slew swaps, pass %d: %d drivers sped up, slew violations %d, capacitance violations %d" \
+            $pass [dict size $drivers] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "slew swaps: $total drivers sped up"
+    return $total
+}
