@@ -52,6 +52,24 @@ set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_congestion_repaired.rpt
+
+# Repair the design again on the final routes
+# The routes change under the repairs: in run 17 the estimate on this
+# stage's final routes had 24 slew misses (385 ps on the eight far loads of
+# an AND2x4 in the forward shifter, 120 um from them), which routing took to
+# 437 ps. The design repair runs once more on them, hold is repaired again
+# behind its buffers, and the new cells are legalized and routed.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 10
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10 -setup_margin 25
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 global_connect
 check_supplies 0
 
@@ -61,6 +79,9 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
     > $build_dir/reports/7_grt_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $build_dir/reports/7_grt_hold.txt
 puts [format "hold worst slack %.1f ps" [worst_slack -min]]
+unset_case_analysis [get_ports scan_en]
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+set_case_analysis 0 [get_ports scan_en]
 report_hold_cells $build_dir/reports/7_grt_hold_cells.txt 25
 report_placement $build_dir/reports/7_grt_placement.txt
 save_stage 7_grt
