@@ -114,7 +114,7 @@ VDD and VSS are pins on the block's M9 straps, at the width and pitch that
 the right of VSS. Your M9 straps must overlay the block's at the same width.
 The straps are 1.6 um wide, one of each net every 10.8 um, with VSS at
 5.36 um and VDD at 7.96 um from the block's origin modulo the pitch. The
-block's own drop is 0.754% on VSS and 0.759% on VDD in run 15's sign-off,
+block's own drop is 0.746% on VSS and 0.759% on VDD in run 18's sign-off,
 fed from the whole M9 straps. The
 block's static drop budget is 1% a rail, which leaves 2% of the
 specification's 3% to the modem's grid and bumps.
@@ -132,9 +132,9 @@ modem's own. The abstracts carry the range of arrivals as
 Corner  Mean arrival (func)   Mean arrival        Range (func, rise)
                               (shift)
 ======  ====================  ==================  ===================
-SS      382.9 ps              387.5 ps            324.4 to 477.4 ps
-TT      303.8 ps              307.1 ps            262.7 to 378.3 ps
-FF      259.7 ps              262.3 ps            223.4 to 321.9 ps
+SS      382.2 ps              390.2 ps            327.5 to 476.0 ps
+TT      303.7 ps              309.8 ps            262.2 to 373.9 ps
+FF      259.8 ps              264.9 ps            223.3 to 323.2 ps
 ======  ====================  ==================  ===================
 
 The constraints of the project (``constraints/ldpc_dec_*.sdc``) find the
@@ -270,8 +270,8 @@ the views, and run
 What was run
 ------------
 
-The views and the figures above come from the routed database of run 15
-(release 1.0), which is not signed off (see the README): it misses hold at
-FF by 18.5 ps on the bank macros' write ports, slew on 16 pins at SS and the
-port register spread (57.8 ps against 47.05 ps at SS). The drop-in has not been run against
+The views and the figures above come from the routed database of run 18,
+which the sign-off command leaves OPEN only on the locked outline goals'
+figure names (see the README); its margins are thin (hold +3.6 ps at FF,
+port registers 46.2 ps from the mean at SS against 47.05 ps). The drop-in has not been run against
 a modem floorplan, and nothing here was timed flat with four instances.

@@ -464,9 +464,12 @@ sit inside the registers' arrival window, and a write port needs less hold
 delay at FF behind the long select nets of the same pins.
 
 The first and last flop of each scan chain are port registers. After the
-tree, each chain end moves to the flop of its chain within 30 um whose
+tree, each chain end moves to the flop of its chain within 60 um whose
 clock arrival lies nearest the flops' mean, and the chain is ordered by
-clock leaf between them.
+clock leaf between them; the longer scan wire costs nothing at the shift
+clock's 10 ns. A port register still more than 20 ps after the mean then
+moves its clock pin alone up its leaf's buffer chain, to the node within
+40 um whose arrival comes nearest the mean, and back if that is no nearer.
 
 Hold is repaired on the short branch: each failing path gets its delay cell
 on the input pin nearest its endpoint whose setup slack keeps a floor
@@ -476,8 +479,18 @@ repair's own endpoint cells, which keep 50 ps of setup after the tree and
 25 ps at global route. At global route the cells are planned on its
 parasitics and inserted under placement parasitics, with the routes brought
 up to date once a pass, since a cell inserted under global-route parasitics
-reroutes the dirty nets each time. The routed ECO adds no cells (see the
-README). In run 14 four delay cells
+reroutes the dirty nets each time, and a macro's data pins keep 20 ps more
+than the 10 ps of margin there, since legalizing and routing took about that
+from the cells before the bank macros in runs 15 and 16. The routed ECO adds
+no cells, since routing new ones stopped the router (see the README): it
+slows the cells of each path that still misses hold by a threshold swap
+(SLVT to LVT, LVT to RVT), nearest the endpoint first and only where 40 ps
+of setup slack stand at the cell's outputs, and gives each net over the slew
+limit a faster driver the same way. Slew and capacitance are therefore
+closed before routing: global routing repairs them with 30% of slew and 10%
+of capacitance in hand, and once more on its final routes after the hold
+repair, since in run 17 the repairs' rerouting left 24 pins over the limit
+that the last estimate had not been asked about. In run 14 four delay cells
 on the record macros' write data, which the row select nets also use, cost
 101 ps of setup after routing. ``7_grt_hold_cells.txt`` lists every delay
 cell on a path with less than 25 ps of setup slack.

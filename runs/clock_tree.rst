@@ -237,3 +237,59 @@ run 16 (short branch, then repair)     -7.1 ps     -55 ps      -9.8 ps
 
 Its delay cell report has no cell on a path below 6.7 ps of setup slack.
 The change is on main after the release commit; run 16 was not routed.
+
+Run 17: chain ends, port registers and the macros' hold margin
+--------------------------------------------------------------
+
+Run 15's routed arrivals at SS (``make check-clock-tree`` on its final
+database) showed the cause of its port spread: its chain ends had been
+chosen within 30 um on placement parasitics, and for every chain but chain
+7 a flop within 60 um lay less than 18 ps from the mean (chain 13: 47.2 ps
+at its end, 16.3 ps within 60 um; chain 8: 53.7 and 15.7 ps). Chain 7 runs
+through the late leaves of lanes 38 and 39 only, and no flop within 400 um
+of its ends lies nearer than 38.4 ps. Run 17 (commit 876fa7e) therefore
+
+- takes chain ends within 60 um (29 ends moved, against 22 in run 16);
+  a longer ``scan_in`` or ``scan_out`` wire costs nothing at the shift
+  clock's 10 ns;
+- moves the clock pin of any port register still more than 20 ps after the
+  mean up its leaf's buffer chain, to the node within 40 um nearest the
+  mean. It moved none of the 39 it found: 32 are ungated output and input
+  registers whose leaf buffer adds about 60 ps (``clkbuf_leaf_47_clk_regs``
+  at 486.4 ps below ``clkbuf_3_5__f_clk_regs`` at 424.3 ps, against a mean
+  of 465.6 ps), so the node above lies farther from the mean on the other
+  side, and 7 have no buffer above them within 40 um (``u_in.dm_ready``,
+  whose leaf lies 104 um from its parent). No lane register was among
+  them after the wider chain-end choice;
+- gives a macro's data pins 20 ps more hold margin in the short-branch
+  repair at global route, since run 16's cells before the bank macros fell
+  20 ps short once legalized and routed.
+
+On the same placement as runs 15 and 16 (the first five stages' keys are
+unchanged, and their logs give the same figures):
+
+=====================================  ==========  ==========  ===========
+Stage                                  Setup WNS   Setup TNS   Hold
+=====================================  ==========  ==========  ===========
+run 16, clock tree                     -92.9 ps    -148 ps     -37.2 ps
+run 17, clock tree                     -50.4 ps    -52 ps      -37.2 ps
+run 16, global route                   -7.1 ps     -55 ps      -9.8 ps
+run 17, global route                   -18.5 ps    -315 ps     +8.9 ps
+=====================================  ==========  ==========  ===========
+
+Global routing had no overflow. Its repair put 3,306 cells on branches in
+four passes and left nothing to repair_timing; 9,392 delay cells in all,
+three of them on paths under 25 ps of setup slack (the worst at 12.7 ps).
+The setup left at global route is on ``u_ctrl.old_strobe[0]`` to the lane
+shadow registers and the forward shifter's rotation, which the routed
+ECO's threshold swaps mend.
+
+At sign-off the wider chain-end choice held: the port registers lay within
+45.2 ps of the mean at SS in run 17 and 46.2 ps in run 18 (against 57.8 ps
+in run 15 and the limit of 47.05 ps), the farthest ``g_lane[37].u_lane.q_line[8]``,
+a chain end in a late lane leaf, and ``u_in.dm_ready`` within 37.8 ps at TT
+and FF. The margin is under 1 ps, and the project's own target of 40 ps is
+missed at SS. The clock pin slew at TT rose to 58.5 ps (run 17) and 56.9 ps
+(run 18), against 51.3 ps in run 15, all on the bank write registers
+``g_bank[5].u_bank.u_ram_hi.wdata[*]``: under the limit of 60 ps, over the
+own target of 54 ps.

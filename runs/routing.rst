@@ -116,3 +116,79 @@ flop stood untouched. What to try next: route with the neighbours' nets
 kept, give the router ``-min_access_points`` or a pin-access pass limited to
 the changed cells, or destroy every wire and route again from the guides
 (about 70 minutes here).
+
+Run 17: hold and slew by threshold swaps
+----------------------------------------
+
+The routed ECO still adds no cell. From run 17 on it also mends hold and slew
+by threshold swaps, which keep every pin shape (``flow/ldpc_dec/eco_swaps.tcl``):
+
+- each path that misses hold at FF (aiming at 3 ps of slack) gets the cell
+  nearest its endpoint slowed by one flavour (SLVT to LVT, LVT to RVT),
+  where 40 ps of setup slack stand at the cell's outputs; passes repeat
+  until no failing path has such a cell. The clock tree is never touched.
+  RVT is read by every stage for this and kept in every repair's dont_use
+  list;
+- each net over the slew or capacitance limit (``scan_en`` released) gets a
+  faster driver, RVT to LVT or LVT to SLVT.
+
+Tried on run 15's routed database first (the ECO session's estimate, which
+read run 15's hold within 1 ps of sign-off): 357 cells slowed (HB delay
+cells, buffers, scan flops and gates, all to RVT), hold at FF from -18.5 ps
+on 134 endpoints to -1.5 ps on one (``scan_in[3]`` to the first flop of its
+chain, whose input buffer had no slower flavour left), the 16 slew misses
+to none with one driver (``fanout20556``, BUFx2 to SLVT), setup at SS from
++5.7 to +1.6 ps, in 3 min 50 s and 4.8 GB.
+
+Run 17 (commit 876fa7e, ``make route`` from a clean checkout, then ``make
+signoff`` in the same checkout) routed clean in 64 minutes on 12 threads at a
+peak of 43.8 GB (178 markers after the third iteration, none after the
+fourth); ``make route`` took 1 h 39 min and 44.9 GB in all. Extracted:
+
+=====================  =================  ==================
+Figure                 routed             after the ECO
+=====================  =================  ==================
+Setup SS               -24.6 ps, 26 ends  +5.5 ps
+Hold FF                +3.5 ps            +3.5 ps
+Slew (SS)              13 pins            9 pins
+=====================  =================  ==================
+
+Hold met after routing without a swap: the 20 ps of extra margin on the
+macros' data pins at global route held. 13 threshold swaps to SLVT mended
+setup, and 3 faster drivers took 4 slew pins off. The 9 left have drivers
+already in SLVT, on long routed wires: ``_068078_``, from an ``AND2x4`` at
+(261, 120) um to eight ``AOI22`` gates of the forward shifter at (139, 117)
+um, 36.9 fF of wire with 117.7 ps at the driver and 437 ps at the far pins;
+and ``net14077``, a ``BUFx6f`` at (61, 199) um driving a ``BUFx12f`` at
+(154, 103) um through 38.6 fF of wire. Their mending needs a repeater or a
+larger driver, that is new cells or a new footprint, which the routed ECO
+cannot place until its routing survives DRT-1231.
+
+The sign-off command's notes on closing (section "asap7, at 20,000 cells and
+more", as corrected after version 1.2) describe the same stop: an ECO's
+detailed routing on a routed block stopped ten minutes in with DRT-1231 on
+nets that had not been touched, and ran clean in 15 minutes once those nets'
+wires were destroyed too. That is the next thing to try here, with the
+failing pin's net added to the nets to route again on each stop.
+
+Run 18: slew closed before routing
+----------------------------------
+
+Run 17's nine slew misses were there before routing. Its global-route
+database, routed again globally and estimated (a probe, not a stage), had 24
+pins over the limit, the worst the same eight ``AOI22`` inputs at 385 ps:
+the design repair at global route runs before the setup and hold repairs,
+whose new cells and incremental routes then lengthened those nets, and the
+stage never measured slew on its final routes. Commit 2285716 repairs the
+design once more on the final routes (30% of slew and 10% of capacitance in
+hand), repairs hold again behind the new buffers, legalizes and routes them,
+and prints the slew count. On run 17's clock tree database that pass found 62
+pins over the margin, put 109 buffers on 58 nets and 8 delay cells after
+them; global routing ended with no slew or capacitance miss, -18.5 ps of
+setup (TNS -303 ps) and +10.0 ps of hold, in 22 min 14 s.
+
+Detailed routing took 66 minutes on 12 threads at a peak of 43.6 GB (12
+markers after the fourth iteration, none after the seventh). Extracted, the
+routed design missed setup by 27.2 ps at SS on 22 endpoints and met hold
+(+3.6 ps at FF) with no slew or capacitance miss; the ECO's 13 threshold
+swaps took setup to +6.7 ps, and no hold or slew swap was needed.

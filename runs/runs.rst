@@ -8,8 +8,13 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing, run 14 and 15 on 8 and 12. Run 15 is the clean-checkout run of
-``make signoff`` on commit 003ffa0.
+to global routing and 12 for detailed routing, runs 14 to 18 on 8 and 12. Run 15 is the clean-checkout run of
+``make signoff`` on commit 003ffa0. Run 17 is ``make route`` and then ``make
+signoff`` in a clean checkout of commit 876fa7e with an empty build folder.
+Run 18 is the same for commit 2285716, which changes only the global-route
+stage: its checkout's build folder was given run 17's first six stage
+databases, whose keys (the hash of each stage's inputs) that commit leaves
+unchanged, so it rebuilt from global routing on.
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -39,6 +44,13 @@ stand-in    global placement           (a)       (a)          open              
 15          routed, flow's extraction  -86.0     -1,246       -18.5  0         0    18,233 um2, 49.9%
 15          after ECO, sign-off        +5.7      0            -18.5  0         0    18,004 um2, 49.5%
 16 (trial)  global routing             -7.1      -55          -9.8   0              18,237 um2, 49.9%
+17          clock tree                 -50.4     -52          -37.2                 17,945 um2, 49.4%
+17          global routing             -18.5     -315         +8.9   0              18,319 um2, 50.0%
+17          routed, flow's extraction  -24.6     -242         +3.5   0         0    18,319 um2, 50.0%
+17          after ECO, sign-off        +5.5      0            +3.5   0         0    18,319 um2, 50.0%
+18          global routing             -18.5     -303         +10.0  0              18,337 um2, 50.1%
+18          routed, flow's extraction  -27.2     -263         +3.6   0         0    18,337 um2, 50.1%
+18          after ECO, sign-off        +6.7      0            +3.6   0         0    18,337 um2, 50.1%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -62,6 +74,9 @@ Records
 - ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
   run 14's grid.
 
+The last rows of runs 17 and 18 give the sign-off command's figures after
+the routed ECO (SIGNOFF OPEN on run 18, ``signoff.rst``), and ``signoff.csv``
+holds the figures that ``signoff run --record`` wrote in run 18.
 Run 15's last row gives the sign-off command's figures after the routed ECO's
 19 threshold swaps; ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote in that run. Run 16 is a trial of the short-branch hold

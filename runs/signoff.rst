@@ -78,3 +78,47 @@ Scan shift simulation       16 chains flushed exactly (422 s)               pass
 The scan simulation ran on a copy of the routed database whose 1,128 nets
 named like an instance were renamed, because Icarus refuses such a netlist
 (see the README's open items).
+
+Runs 17 and 18
+--------------
+
+Run 17 (commit 876fa7e, clean checkout, empty build folder) ended with
+SIGNOFF FAIL (24 passed; failed: slack, clocks; open: electrical, goals).
+Slack and clocks failed only on their pending rows, under which nothing
+failed any more: hold at FF was +3.5 ps and the port registers lay within
+45.2 ps of the mean at SS. Electrical had nine slew pins over 0.32 ns at
+every corner (worst ``_143383_/B2``, 0.437 ns at SS), which run 18 mended
+before routing (``routing.rst``). Its own checks were stopped after the
+sign-off command, to give run 18's detailed routing the memory.
+
+Run 18 (commit 2285716 to routing, ba4b1d5 for the sign-off step, which
+changes only the pending list) gave::
+
+    SIGNOFF OPEN ldpc_dec (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+==============  ============================================================
+Class           Run 18
+==============  ============================================================
+Setup           +6.7 ps at SS, +103.5 ps at TT, +151.8 ps at FF
+Hold            +16.6 ps at SS, +8.6 ps at TT, +3.6 ps at FF
+Electrical      met: worst slew 0.297 ns at SS, capacitance 21.3 fF
+Clocks          met: clock pin slew 56.9 ps at TT (60), port registers
+                46.2 ps from the mean at SS (47.05)
+IR drop         0.746% on VSS, 0.759% on VDD
+Power           234.5 mW at TT on the workload (macros estimated)
+Routing         0 violations, 914,903 um, 1,277,489 vias; DRC and LVS pass
+Goals           open: ``width_um`` and ``height_um`` are not figures the
+                command measures (``signoff/pending``)
+==============  ============================================================
+
+Own checks on the same database: ``make scan-sim`` (16 chains flushed
+exactly), ``make xcheck``, ``make latency`` (R = 5, W = 4),
+``make check-latency-timing`` (R = 5, W = 4 routed), ``make check-slvt``
+(13.33%) and ``make check-floorplan`` passed; ``make check-clock-tree``
+failed on the project's own targets (port spread 46.2 ps at SS against 40,
+clock pin slew 56.9 ps at TT on 7 pins against 54 and 56.0 ps at FF on 8
+pins against 50, ``ldpc_dec_clock_tree.txt``). ``make views`` built the 24 views, ``make dropin`` passed (four
+instances, six abstracts within 5 ps of the flat block) and
+``make dropin-bad-notch`` refused the obstructed notch. ``make signoff``
+then exits 1, for SIGNOFF OPEN and the clock tree check; it took 1 h 19 min
+from the ECO on.
