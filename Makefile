@@ -35,7 +35,7 @@ CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl flow/ldpc_dec/clock_macros.t
 GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl flow/ldpc_dec/hold.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
 DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
 ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco_extract.tcl flow/ldpc_dec/eco.tcl flow/ldpc_dec/eco_swaps.tcl flow/ldpc_dec/eco_timing.tcl flow/ldpc_dec/hold.tcl \
-             flow/ldpc_dec/eco_route.tcl flow/ldpc_dec/eco_check.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
+             flow/ldpc_dec/eco_route.tcl scripts/eco_route.sh flow/ldpc_dec/eco_check.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
 FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_eco.key
 
 define stage_key
@@ -118,14 +118,15 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
 # Timing ECO on the routed database
 # Parasitics are extracted in a session of their own, which never saves the
 # database, because extraction drops the router's patches. The threshold
-# swaps run in a second session, a third routes any net that lost its wires
-# (none when only thresholds changed), and a last one times the result on a
-# fresh extraction.
+# swaps and hold delay cells are chosen in a second session. A third makes
+# them on the routed database and, for delay cells, routes the changed nets
+# (scripts/eco_route.sh tries again with the nets whose pins had no access
+# point), and a last one times the result on a fresh extraction.
 eco: $(BUILD)/8_eco.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.key $(BUILD)/8_route.odb
 	$(call run_stage,8_eco_extract,$(OPENROAD) flow/ldpc_dec/eco_extract.tcl)
 	$(call run_stage,8_eco,$(OPENROAD) flow/ldpc_dec/eco.tcl)
-	$(call run_stage,8_eco_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/eco_route.tcl)
+	$(call run_stage,8_eco_route,THREADS=$(ROUTE_THREADS) bash scripts/eco_route.sh $(ROUTE_THREADS))
 	$(call run_stage,8_eco_check,$(OPENROAD) flow/ldpc_dec/eco_check.tcl)
 
 # Fill, final database and GDS
