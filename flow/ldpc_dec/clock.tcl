@@ -81,6 +81,13 @@ read_constraints constraints/ldpc_dec_func.sdc
 retap_clock_sinks 20.0
 estimate_parasitics -placement
 
+# Split the leaves whose registers lie in two groups
+# At global route on run 18's placement this took the clock pins over 54 ps
+# at TT from 31 (worst 72.8 ps) to 7 (57.1 ps); the estimate there read the
+# worst pin 16 ps above the routed figure.
+split_far_leaves 30.0 2
+estimate_parasitics -placement
+
 # Buffer the clock pins far from their leaf buffer
 # A flop placed beside its port, such as the first reset synchronizer stage,
 # can end a leaf 100 um from its buffer, where the slew at its clock pin

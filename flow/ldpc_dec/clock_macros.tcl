@@ -243,3 +243,82 @@ proc retap_port_registers {late_limit reach} {
         [llength $pins] $late_limit [llength $late]]
     retap_pass $late $target $reach
 }
+
+# Give a far group of a leaf's registers a leaf buffer of its own
+# The tree builder's leaf clusters (up to 20 sinks within 50 um) can hold
+# two groups some 30 um apart with the buffer beside one of them: in run 18
+# clknet_leaf_38_clk_regs drove 13 bank write registers beside it and 7
+# others 33 um away, whose clock pins had the block's worst slew after
+# routing (56.9 ps at TT against the own target of 54). Each leaf whose
+# registers include at least min_group farther than radius from its buffer
+# is split: the registers nearer the far group's centre than the buffer go to
+# a copy of the buffer at that centre, fed from the leaf buffer's own input,
+# so they keep the same number of stages. Smaller clusters throughout moved
+# the slew to other leaves instead (runs/clock_tree.rst).
+proc split_far_leaves {radius min_group} {
+    set block [ord::get_db_block]
+    set split 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set input [$inst findITerm A]
+        set output [$inst findITerm Y]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        lassign [$inst getLocation] buffer_x buffer_y
+        set sinks {}
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+                set sinks {}
+                break
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+            if {abs($x - $buffer_x) + abs($y - $buffer_y) > [dbu $radius]} {
+                lappend far [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] == 0 || [llength $far] < $min_group} continue
+        # Two rounds: the far group's centre, then every register nearer it
+        # than the buffer
+        foreach round {1 2} {
+            set x_sum 0
+            set y_sum 0
+            foreach sink $far {
+                incr x_sum [lindex $sink 1]
+                incr y_sum [lindex $sink 2]
+            }
+            set centre_x [expr {$x_sum / [llength $far]}]
+            set centre_y [expr {$y_sum / [llength $far]}]
+            set far {}
+            foreach sink $sinks {
+                lassign $sink iterm x y
+                if {abs($x - $centre_x) + abs($y - $centre_y) < abs($x - $buffer_x) + abs($y - $buffer_y)} {
+                    lappend far $sink
+                }
+            }
+        }
+        if {[llength $far] < $min_group || [llength $far] == [llength $sinks]} continue
+        set copy [odb::dbInst_create $block $master clock_split_buffer_$split]
+        set copy_net [odb::dbNet_create $block clock_split_net_$split]
+        $copy_net setSigType CLOCK
+        $copy setLocation $centre_x $centre_y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        puts [format "split %s: %d of %d registers to clock_split_buffer_%d" [$net getName] \
+            [llength $far] [llength $sinks] $split]
+        incr split
+        incr moved [llength $far]
+    }
+    puts "split $split clock leaves, $moved registers moved to the copies"
+}
