@@ -7,7 +7,7 @@ SHELL := /bin/bash
 DESIGN ?= ldpc_dec
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_HOME ?= /opt/orfs/flow
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -110,7 +110,11 @@ grt: $(BUILD)/7_grt.odb
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.key $(BUILD)/6_cts.odb
 	$(call run_stage,7_grt,$(OPENROAD) flow/ldpc_dec/global_route.tcl)
 
-# Detailed routing, on more threads than the other stages (it takes 30 GB)
+# Detailed routing
+# The router's memory grows with its threads: 43.6 GB at its peak on 12
+# threads (run 18) left no room on this 47 GB machine for the sign-off
+# steps of another run beside it, so it runs on 8, like the other stages.
+# Results repeat exactly at a fixed thread count.
 route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
 	$(call run_stage,8_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/detail_route.tcl)
