@@ -34,7 +34,7 @@ DPL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/place.tcl constraints/ldpc_dec_func.sd
 CTS_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/clock.tcl flow/ldpc_dec/clock_macros.tcl flow/ldpc_dec/hold.tcl flow/ldpc_dec/scan_order.tcl constraints/ldpc_dec_func.sdc $(BUILD)/5_dpl.key
 GRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/global_route.tcl flow/ldpc_dec/hold.tcl constraints/ldpc_dec_func.sdc $(BUILD)/6_cts.key
 DRT_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/detail_route.tcl $(BUILD)/7_grt.key
-ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco_extract.tcl flow/ldpc_dec/eco.tcl flow/ldpc_dec/eco_swaps.tcl flow/ldpc_dec/eco_timing.tcl flow/ldpc_dec/hold.tcl \
+ECO_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/eco_extract.tcl flow/ldpc_dec/eco.tcl flow/ldpc_dec/eco_swaps.tcl flow/ldpc_dec/clock_macros.tcl flow/ldpc_dec/eco_timing.tcl flow/ldpc_dec/hold.tcl \
              flow/ldpc_dec/eco_route.tcl scripts/eco_route.sh flow/ldpc_dec/eco_check.tcl constraints/ldpc_dec_func.sdc $(BUILD)/8_route.key
 FINAL_INPUTS = $(FLOW_COMMON) flow/ldpc_dec/final.tcl scripts/stream_gds.py $(BUILD)/8_eco.key
 

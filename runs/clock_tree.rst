@@ -293,3 +293,37 @@ missed at SS. The clock pin slew at TT rose to 58.5 ps (run 17) and 56.9 ps
 (run 18), against 51.3 ps in run 15, all on the bank write registers
 ``g_bank[5].u_bank.u_ram_hi.wdata[*]``: under the limit of 60 ps, over the
 own target of 54 ps.
+
+Leaf clusters and split leaves (trials at global route, run 20)
+---------------------------------------------------------------
+
+Run 18's clock pins over the own target of 54 ps at TT all hang on one
+leaf, ``clknet_leaf_38_clk_regs``: its BUFx16f at (162.6, 131.0) um drives
+13 bank write registers beside it and 7 more (``g_bank[5].u_bank.u_ram_hi.wdata[*]``)
+at (189 to 195, 120 to 123) um, 33 um away, within the builder's cluster
+diameter of 50 um. The far group's clock pins had the worst slew of the
+block at every corner (56.9 ps at TT, 56.0 ps at FF), since the slew there
+comes from the wire, not from the buffer.
+
+Three changes were tried on run 18's placement (its ``5_dpl.odb``): the
+clock tree stage, then global routing alone (no repair) and ``make
+check-clock-tree`` on that database, whose estimate reads the worst pin
+about 16 ps above the routed figure (72.8 ps against 56.9 ps in run 18):
+
+====================================  ==========  =====================  =====================  ============
+Trial, global-route estimate          Port SS     Pins over 54 ps at TT  Pins over 50 ps at FF  Skew SS
+====================================  ==========  =====================  =====================  ============
+run 18's tree (clusters of 50 um)     55.4 ps     31, worst 72.8 ps      36, worst 73.1 ps      125.0 ps
+clusters of 40 um                     60.1 ps     15, worst 74.1 ps      21                     119.6 ps
+clusters of 35 um                     52.9 ps     3, worst 78.3 ps       18                     162.8 ps
+leaves of 50 um, far groups split     55.6 ps     7, worst 57.1 ps       9, worst 56.6 ps       129.0 ps
+====================================  ==========  =====================  =====================  ============
+
+Smaller clusters move the far groups to other leaves (``u_fwd.mid[431]``
+at 40 um, ``u_ctrl.edge_mode[9]`` at 35 um) and, at 35 um, break the skew
+target. The split keeps the builder's clusters and gives each leaf with at
+least two registers more than 30 um from its buffer a copy of that buffer
+at the far group's centre, fed from the same input, so the registers keep
+their number of stages: 18 leaves were split, 83 registers moved. The worst
+pin left, ``u_fwd.in_lo[510]``, hangs alone on its leaf's far side. The
+port spread is unchanged at this stage. Run 20 takes the split to routing.

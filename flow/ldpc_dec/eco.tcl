@@ -4,6 +4,7 @@ source flow/ldpc_dec/setup.tcl
 source flow/ldpc_dec/eco_timing.tcl
 source flow/ldpc_dec/hold.tcl
 source flow/ldpc_dec/eco_swaps.tcl
+source flow/ldpc_dec/clock_macros.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE* *_ASAP7_75t_R}
 
 # Master, place and connections of a cell
@@ -57,6 +58,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_macro_extension 2
 global_route -start_incremental
+
+# Port registers' clocks first, since they move the timing of their leaves
+port_clock_swaps 40.0 2
 
 # Repair setup by threshold swaps alone
 # A swap between threshold flavours keeps every pin shape, so every net

@@ -146,3 +146,54 @@ proc slew_swaps {{passes 3}} {
     puts "slew swaps: $total drivers sped up"
     return $total
 }
+
+# Bring the port registers' clocks towards the flops' mean by threshold swaps
+# The clocks check holds each port register within 47.05 ps of the flops'
+# mean arrival at the slow corner, and the specification aims at 40. In runs
+# 18 and 19 the two latest, chain ends in late lane leaves, lay 46.2 and
+# 45.8 ps after the mean on routed parasitics. A port register farther from
+# the mean than limit gets its leaf buffer swapped to a faster flavour (a
+# late one) or a slower one (an early one), then the buffer above, up to
+# levels buffers, until it lies within the limit. A swap keeps every pin
+# shape, so the clock wires stay as routed; the leaf's other registers move
+# with it, and the setup and hold swaps that follow time them again.
+proc port_clock_swaps {limit levels} {
+    set target [flop_mean_arrival]
+    set swapped 0
+    set worst 0.0
+    foreach iterm [port_register_clock_pins] {
+        set inst [$iterm getInst]
+        set pin [get_pins [$inst getName]/CLK]
+        set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {abs($offset) <= $limit} continue
+        set direction [expr {$offset > 0 ? "faster" : "slower"}]
+        set before $offset
+        set net [$iterm getNet]
+        for {set level 0} {$level < $levels && abs($offset) > $limit} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            set master [[$buffer getMaster] getName]
+            if {![string match BUF* $master]} break
+            set twin [vt_neighbour $master $direction]
+            if {$twin ne ""} {
+                replace_cell [get_cells [$buffer getName]] $twin
+                incr swapped
+                set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+            }
+            set net [[$buffer findITerm A] getNet]
+        }
+        puts [format "port register %s: %.1f ps from the mean, %.1f ps after the swaps" \
+            [$inst getName] $before $offset]
+    }
+    set target [flop_mean_arrival]
+    set after 0.0
+    foreach iterm [port_register_clock_pins] {
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        set after [expr {max($after, abs([get_property $pin arrival_max_rise] - $target))}]
+    }
+    puts [format "port clock swaps: %d clock buffers swapped, port registers within %.1f ps of the mean (%.1f before)" \
+        $swapped $after $worst]
+    return $swapped
+}
