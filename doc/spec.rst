@@ -447,8 +447,14 @@ sinks within 50 um, each driven by a ``BUFx8`` to ``BUFx16f``. A leaf of 20
 ``SDFH`` clock pins and about 100 um of wire loads its buffer with about
 30 fF, which keeps every clock pin near 45 ps of slew at the typical corner
 against the limit of 60 ps. A lane group's gate drives about 96 leaf buffers
-through two levels. A flop more than 60 um from its leaf buffer gets a
-``BUFx4`` beside it.
+through two levels. A leaf whose registers lie in two groups, with at
+least two of them more than 30 um from its buffer, is split: the registers
+nearer the far group's centre than the buffer get a copy of the buffer at
+that centre, fed from the same input, so they keep their number of stages
+and the wire to them stays short. The wire, not the buffer, sets the slew at
+such a far group (56.9 ps at TT on seven bank write registers 33 um from
+their leaf buffer in run 18). A flop more than 60 um from its leaf buffer
+gets a ``BUFx4`` beside it.
 
 The tree builder balances the macros, the register tree and single gates
 against the latest gated leaves with chains of ``BUFx24`` delay buffers, so
@@ -470,6 +476,13 @@ clock leaf between them; the longer scan wire costs nothing at the shift
 clock's 10 ns. A port register still more than 20 ps after the mean then
 moves its clock pin alone up its leaf's buffer chain, to the node within
 40 um whose arrival comes nearest the mean, and back if that is no nearer.
+On the routed database, the ECO measures the port registers again on
+extracted parasitics at SS, and each one more than 40 ps from the flops'
+mean gets its leaf buffer, then the buffer above, swapped to a faster
+threshold flavour (late) or a slower one (early) until it lies within 40
+ps. A swap keeps every pin shape, so the clock wires stay as routed; the
+leaf's other registers move with it, and the ECO's setup and hold swaps
+time them after it.
 
 Hold is repaired on the short branch: each failing path gets its delay cell
 on the input pin nearest its endpoint whose setup slack keeps a floor
@@ -481,12 +494,16 @@ parasitics and inserted under placement parasitics, with the routes brought
 up to date once a pass, since a cell inserted under global-route parasitics
 reroutes the dirty nets each time, and a macro's data pins keep 20 ps more
 than the 10 ps of margin there, since legalizing and routing took about that
-from the cells before the bank macros in runs 15 and 16. The routed ECO adds
-no cells, since routing new ones stopped the router (see the README): it
+from the cells before the bank macros in runs 15 and 16. The routed ECO
 slows the cells of each path that still misses hold by a threshold swap
 (SLVT to LVT, LVT to RVT), nearest the endpoint first and only where 40 ps
 of setup slack stand at the cell's outputs, and gives each net over the slew
-limit a faster driver the same way. Slew and capacitance are therefore
+limit a faster driver the same way. A path that the swaps leave under 3 ps
+of hold slack gets a delay cell on its short branch, chosen as at global
+route; the cells are made on the routed database and their nets routed
+again, and a routing attempt that stops on a pin without access point
+(DRT-1231) is repeated with that pin's net routed again as well, up to four
+attempts. Slew and capacitance are therefore
 closed before routing: global routing repairs them with 30% of slew and 10%
 of capacitance in hand, and once more on its final routes after the hold
 repair, since in run 17 the repairs' rerouting left 24 pins over the limit

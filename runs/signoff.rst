@@ -122,3 +122,44 @@ instances, six abstracts within 5 ps of the flat block) and
 ``make dropin-bad-notch`` refused the obstructed notch. ``make signoff``
 then exits 1, for SIGNOFF OPEN and the clock tree check; it took 1 h 19 min
 from the ECO on.
+
+Run 19: the whole ``make signoff`` from an empty build folder
+-------------------------------------------------------------
+
+Run 19 is commit 15ce9df (run 18's flow, pending list and documents),
+checked out clean into a new folder whose ``build/`` did not exist, and one
+``make signoff`` with ``SIGNOFF_ARGS=--record``, timed by ``/usr/bin/time
+-v`` and with the machine's used memory sampled every 15 s:
+
+====================  ==========  ===================================
+Step                  Time        Note
+====================  ==========  ===================================
+synthesis to          13 min      synthesis 39 s, floorplan 11 s, grid
+clock tree                        96 s, placement 200 + 145 s, tree 313 s
+global route          19 min      1,136 s
+detailed route        69 min      4,147 s on 12 threads, peak 44.3 GB
+                                  (router log)
+ECO, fill, GDS        13 min      extraction 53 s, choice 229 s, swaps
+                                  12 s, timing 166 s, fill 292 s,
+                                  stream 16 s
+sign-off command      42 min
+own checks            32 min      scan shift 5.5 min, clock tree 6.7
+                                  min, views 14.7 min
+whole                 3 h 7.5 min exit 2 (SIGNOFF OPEN and the clock
+                                  tree check)
+====================  ==========  ===================================
+
+The largest process took 45.4 GB (maximum resident set of the detailed
+router, ``/usr/bin/time``), and the machine's used memory peaked at 44.8 GB
+of 47, 68 minutes into routing. Nothing else of size ran beside the router.
+
+Its databases are byte for byte those of run 18 (``8_route.odb``,
+``8_eco.odb``, ``9_final.odb``, the DEF and the netlist have the same
+SHA-1; only the GDS differs, in the date that streaming writes), so every
+figure equals run 18's and ``signoff run --record`` wrote the same
+``signoff.csv``: SIGNOFF OPEN, 27 passed, open: goals. The own checks gave
+the same verdicts as in run 18: all pass but ``make check-clock-tree``,
+which misses the own targets for the port spread at SS (46.2 ps against 40)
+and the clock pin slew at TT and FF (56.9 and 56.0 ps against 54 and 50).
+The flow thus repeats exactly at fixed thread counts from the committed
+files alone.

@@ -74,22 +74,38 @@ port_clock_swaps 40.0 2
 # HB4xp67, for a BUFx4 of another width, whose nets then had to be routed
 # again and stopped the router on the same pin, so the delay cells are held
 # as they are.
-set_dont_touch [get_cells -filter "ref_name =~ HB*" *]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
-unset_dont_touch [get_cells -filter "ref_name =~ HB*" *]
-
-# Undo any swap to a master of another footprint
-set undone 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    set old_master [lindex [dict get $before $name] 0]
-    if {![vt_twins $old_master [[$inst getMaster] getName]]} {
-        replace_cell [get_cells $name] $old_master
-        incr undone
+# A resize to another footprint is undone, and the cell held as it is in the
+# next round, so that the repair looks for swaps elsewhere: in run 20 the
+# one resize of the first round was undone and left the record macro's write
+# data 1.2 ps short.
+set held {}
+for {set round 1} {$round <= 4} {incr round} {
+    set_dont_touch [get_cells -filter "ref_name =~ HB*" *]
+    foreach name $held {
+        set_dont_touch [get_cells $name]
     }
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+    unset_dont_touch [get_cells -filter "ref_name =~ HB*" *]
+    foreach name $held {
+        unset_dont_touch [get_cells $name]
+    }
+
+    # Undo any swap to a master of another footprint
+    set undone 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        set old_master [lindex [dict get $before $name] 0]
+        if {![vt_twins $old_master [[$inst getMaster] getName]]} {
+            replace_cell [get_cells $name] $old_master
+            lappend held $name
+            incr undone
+        }
+    }
+    puts [format "setup swaps, round %d: %d swaps to another footprint undone, setup worst slack %.1f ps" \
+        $round $undone [worst_slack -max -corner slow]]
+    if {$undone == 0} break
 }
-puts "swaps to another footprint undone: $undone"
 set_dont_use $dont_use
 
 # Mend slew and hold by threshold swaps
