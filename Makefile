@@ -111,10 +111,10 @@ $(BUILD)/7_grt.odb: $(BUILD)/7_grt.key $(BUILD)/6_cts.odb
 	$(call run_stage,7_grt,$(OPENROAD) flow/ldpc_dec/global_route.tcl)
 
 # Detailed routing
-# The router's memory grows with its threads: 43.6 GB at its peak on 12
-# threads (run 18) left no room on this 47 GB machine for the sign-off
-# steps of another run beside it, so it runs on 8, like the other stages.
-# Results repeat exactly at a fixed thread count.
+# On 8 threads, like the other stages: the router peaked at 42.0 GB and took
+# 95 min there (run 20), against 44.3 GB and 69 min on 12 (run 19), on this
+# 47 GB machine. Nothing of size may run beside it either way. Results
+# repeat exactly at a fixed thread count.
 route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.odb: $(BUILD)/8_route.key $(BUILD)/7_grt.odb
 	$(call run_stage,8_route,THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS) flow/ldpc_dec/detail_route.tcl)

@@ -185,13 +185,13 @@ c. Hold on the short branch (``hold.tcl``). Each failing hold path gets its
 After the tree, on placement parasitics (``make check-clock-tree`` at SS on
 the clock tree stage's database, not routed):
 
-=============================  ==========  ===========  ==========  ===========
-Variant                        Flop mean   Flop skew    Port        Setup WNS
-                               (ps)        (ps)         spread (ps) (ps)
-=============================  ==========  ===========  ==========  ===========
-a without subtree heads, b, c  437.3       123.1        70.8        -90.9
-a, b, c (run 15)               433.8       121.3        69.4        -92.9
-=============================  ==========  ===========  ==========  ===========
+=============================  ==========  ===========  ============  ===========
+Variant                        Flop mean   Flop skew    Port          Setup WNS
+                               (ps)        (ps)         spread (ps)   (ps)
+=============================  ==========  ===========  ============  ===========
+a without subtree heads, b, c  437.3       123.1        70.8          -90.9
+a, b, c (run 15)               433.8       121.3        69.4          -92.9
+=============================  ==========  ===========  ============  ===========
 
 Moving the register tree's head brought ``u_in.dm_ready`` and
 ``u_in.beat_valid`` from 70.8 to 52.2 ps and the ``do_data`` registers under
@@ -327,3 +327,12 @@ at the far group's centre, fed from the same input, so the registers keep
 their number of stages: 18 leaves were split, 83 registers moved. The worst
 pin left, ``u_fwd.in_lo[510]``, hangs alone on its leaf's far side. The
 port spread is unchanged at this stage. Run 20 takes the split to routing.
+
+Routed in run 20 (``routing.rst``, ``signoff.rst``), the split leaves held:
+the clock pins' worst slew was 56.8 / 50.3 / 47.9 ps at SS / TT / FF
+(``g_lane[23].u_lane.post_out[2]`` at SS and TT, ``u_in.build_tag[2]`` at
+FF) against run 19's 60.6 / 56.9 / 56.0 ps, so the own slew targets (75 /
+54 / 50 ps) are met at every corner. The tree grew by 18 buffers (2,041
+tree cells against 2,023). The port spread at global route was 2 ps worse
+than run 19's, and routed ``u_in.dm_ready`` lay 49.6 ps after the mean at
+SS, which the routed ECO's port clock swaps brought to 37.3 ps.

@@ -192,3 +192,49 @@ markers after the fourth iteration, none after the seventh). Extracted, the
 routed design missed setup by 27.2 ps at SS on 22 endpoints and met hold
 (+3.6 ps at FF) with no slew or capacitance miss; the ECO's 13 threshold
 swaps took setup to +6.7 ps, and no hold or slew swap was needed.
+
+Run 20: split leaves, routing on 8 threads, and the ECO's port clock swaps
+--------------------------------------------------------------------------
+
+Run 20 is commit 508f896 (split clock leaves) to global routing, 402d93e
+(routing on 8 threads) for detailed routing and 922e13c for the ECO on; its
+first five stages are run 19's, whose stage keys those commits leave
+unchanged. Its clock tree split 18 leaves and moved 83 registers to the
+copies. Global routing ended with no slew or capacitance miss, -11.4 ps of
+setup at SS (TNS -42.5 ps, 12 endpoints, against -18.5 ps and -303 ps in
+run 19) and +10.0 ps of hold; ``make check-clock-tree`` on that database
+(an estimate) found no clock pin over 54 ps at TT (51.6 ps worst, against
+13 pins and 72.2 ps on run 18's global-route database) and 5 over 50 ps at
+FF (51.4 ps, against 18 and 72.4 ps), but port registers up to 52.6 ps from
+the mean at SS (50.3 ps in run 18).
+
+Detailed routing took 95 minutes on 8 threads at a peak of 42.0 GB (router
+log), against 69 minutes and 44.3 GB on 12 threads in run 19: the router's
+memory hardly follows its threads here. Extracted, the routed design missed
+setup by 13.5 ps at SS (TNS -101 ps) and hold by 2.5 ps at FF (TNS -6.1
+ps), and ``u_in.dm_ready`` lay 49.6 ps after the flops' mean at SS, over
+the clocks check's 47.05 ps.
+
+The ECO mended all three by threshold swaps. Its port clock swaps took
+the leaf buffers of ``u_in.dm_ready`` (49.6 to 37.3 ps),
+``g_lane[37].u_lane.q_line[8]`` (44.2 to 38.2 ps) and
+``g_lane[32].u_lane.q_line[26]`` (42.1 to 36.4 ps) to SLVT and that of
+``g_lane[16].u_lane.shadow[5]`` (46.6 to 27.6 ps before the mean) to RVT,
+one buffer each, which put every port register within 38.2 ps of the mean
+on the ECO's estimate. Its first setup
+round reached +5.4 ps with one resize among its swaps; undone, since a
+resize needs routing, that resize left the record macro's write data
+(``u_ctrl.rec_row[8]`` to ``u_rec.g_ram[1].u_ram.u_macro/wd_in[97]``,
+through a 110 ps hold cell driven over a long wire) 1.2 ps short. The ECO
+now holds an undone cell and repairs again: the second round reached +5.4
+ps with swaps alone. Twenty hold swaps took hold at FF to +3.2 ps; no path
+was left for a delay cell, so the ECO's routing of new cells was not
+exercised in this run.
+
+The delay-cell path was tried on run 15's routed database, whose swaps
+leave two scan-shift paths under the margin: the ECO chose two ``HB1xp67``
+cells (hold at FF -1.5 to +3.0 ps on its estimate), and the routing
+session made them, legalized them and removed the wires of their two nets.
+Its detailed routing was stopped in its first iteration, to keep memory
+for run 19's sign-off steps, so whether the router now passes the
+DRT-1231 stops has not been shown.

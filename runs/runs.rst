@@ -8,13 +8,18 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing, runs 14 to 18 on 8 and 12. Run 15 is the clean-checkout run of
+to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, run 20 on 8 throughout. Run 15 is the clean-checkout run of
 ``make signoff`` on commit 003ffa0. Run 17 is ``make route`` and then ``make
 signoff`` in a clean checkout of commit 876fa7e with an empty build folder.
 Run 18 is the same for commit 2285716, which changes only the global-route
 stage: its checkout's build folder was given run 17's first six stage
 databases, whose keys (the hash of each stage's inputs) that commit leaves
-unchanged, so it rebuilt from global routing on.
+unchanged, so it rebuilt from global routing on. Run 19 is one whole
+``make signoff`` of commit 15ce9df in a clean checkout with no build folder;
+its databases equal run 18's byte for byte (``signoff.rst``). Run 20 takes
+the split clock leaves, 8 routing threads and the ECO's port clock swaps
+(commits 508f896 to 922e13c) from run 19's first five stages, whose keys
+those commits leave unchanged (``routing.rst``).
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -51,6 +56,12 @@ stand-in    global placement           (a)       (a)          open              
 18          global routing             -18.5     -303         +10.0  0              18,337 um2, 50.1%
 18          routed, flow's extraction  -27.2     -263         +3.6   0         0    18,337 um2, 50.1%
 18          after ECO, sign-off        +6.7      0            +3.6   0         0    18,337 um2, 50.1%
+19          whole ``make signoff``     +6.7      0            +3.6   0         0    18,337 um2, 50.1%
+20          clock tree                 -48.9     -54          -37.2                 17,956 um2, 49.4%
+20          global routing             -11.4     -43          +10.0  0              18,348 um2, 50.1%
+20          routed, flow's extraction  -13.5     -101         -2.5   0         0    18,348 um2, 50.1%
+20          after ECO, ECO's estimate  +5.4      0            +3.2   0         0    18,348 um2, 50.1%
+20          after ECO, sign-off        +4.9      0            +3.2   0         0    18,348 um2, 50.1%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -67,16 +78,20 @@ Records
 - ``broadcast_copies.rst``: runs 6 to 8, the RTL copies of the broadcast
   registers that took global-route timing from -162 to -15 ps.
 - ``clock_tree.rst``: runs 8 to 12, the tree settings, the macros' clocks and
-  the hold repair, and run 14's leaves, gates and chain order.
+  the hold repair, run 14's leaves, gates and chain order, and run 20's
+  split leaves with the leaf-cluster trials before it.
 - ``routing.rst``: run 13, detailed routing, the routed ECO's failures, fill
   and GDS.
-- ``signoff.rst``: run 13, the first whole sign-off run, and run 14.
+- ``signoff.rst``: run 13, the first whole sign-off run, run 14, runs 17
+  and 18, run 19 (the whole ``make signoff`` from an empty build folder,
+  with its time and memory) and run 20.
 - ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
   run 14's grid.
 
-The last rows of runs 17 and 18 give the sign-off command's figures after
-the routed ECO (SIGNOFF OPEN on run 18, ``signoff.rst``), and ``signoff.csv``
-holds the figures that ``signoff run --record`` wrote in run 18.
+The last rows of runs 17 to 20 give the sign-off command's figures after
+the routed ECO (SIGNOFF OPEN on runs 18 to 20, ``signoff.rst``), and
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
+run 20.
 Run 15's last row gives the sign-off command's figures after the routed ECO's
 19 threshold swaps; ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote in that run. Run 16 is a trial of the short-branch hold

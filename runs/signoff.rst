@@ -131,23 +131,23 @@ checked out clean into a new folder whose ``build/`` did not exist, and one
 ``make signoff`` with ``SIGNOFF_ARGS=--record``, timed by ``/usr/bin/time
 -v`` and with the machine's used memory sampled every 15 s:
 
-====================  ==========  ===================================
-Step                  Time        Note
-====================  ==========  ===================================
-synthesis to          13 min      synthesis 39 s, floorplan 11 s, grid
-clock tree                        96 s, placement 200 + 145 s, tree 313 s
-global route          19 min      1,136 s
-detailed route        69 min      4,147 s on 12 threads, peak 44.3 GB
-                                  (router log)
-ECO, fill, GDS        13 min      extraction 53 s, choice 229 s, swaps
-                                  12 s, timing 166 s, fill 292 s,
-                                  stream 16 s
+====================  ============  ===================================
+Step                  Time          Note
+====================  ============  ===================================
+synthesis to          13 min        synthesis 39 s, floorplan 11 s, grid
+clock tree                          96 s, placement 200 + 145 s, tree 313 s
+global route          19 min        1,136 s
+detailed route        69 min        4,147 s on 12 threads, peak 44.3 GB
+                                    (router log)
+ECO, fill, GDS        13 min        extraction 53 s, choice 229 s, swaps
+                                    12 s, timing 166 s, fill 292 s,
+                                    stream 16 s
 sign-off command      42 min
-own checks            32 min      scan shift 5.5 min, clock tree 6.7
-                                  min, views 14.7 min
-whole                 3 h 7.5 min exit 2 (SIGNOFF OPEN and the clock
-                                  tree check)
-====================  ==========  ===================================
+own checks            32 min        scan shift 5.5 min, clock tree 6.7
+                                    min, views 14.7 min
+whole                 3 h 7.5 min   exit 2 (SIGNOFF OPEN and the clock
+                                    tree check)
+====================  ============  ===================================
 
 The largest process took 45.4 GB (maximum resident set of the detailed
 router, ``/usr/bin/time``), and the machine's used memory peaked at 44.8 GB
@@ -163,3 +163,43 @@ which misses the own targets for the port spread at SS (46.2 ps against 40)
 and the clock pin slew at TT and FF (56.9 and 56.0 ps against 54 and 50).
 The flow thus repeats exactly at fixed thread counts from the committed
 files alone.
+
+Run 20: split clock leaves and the ECO's port clock swaps
+----------------------------------------------------------
+
+Run 20 (``routing.rst``; its ECO and everything after it from commit
+922e13c) gave::
+
+    SIGNOFF OPEN ldpc_dec (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+==============  ========================================  =========================
+Class           Run 20                                    Run 19
+==============  ========================================  =========================
+Setup           +4.9 / +104.9 / +151.4 ps (SS / TT / FF)  +6.7 / +103.5 / +151.8 ps
+Hold            +15.7 / +7.9 / +3.2 ps                    +16.6 / +8.6 / +3.6 ps
+Electrical      slew 0.299 ns at SS, 19.0 fF              0.297 ns, 21.3 fF
+Clock pin slew  50.3 ps at TT (limit 60)                  56.9 ps
+Port registers  38.3 / 40.6 / 43.3 ps (limit 47.05)       46.2 / 37.5 / 37.8 ps
+IR drop         0.746% on VSS, 0.759% on VDD              the same
+Power           234.6 mW at TT on the workload            234.5 mW
+Routing         0 violations, 912,227 um, 1,276,843 vias  914,903 um
+DRC, LVS        pass                                      pass
+Goals           open (``width_um``, ``height_um``)        the same
+==============  ========================================  =========================
+
+The worst setup path is now an output, ``g_lane[9].u_lane.record[5]`` to
+``scan_out[14]`` in the functional mode (+4.9 ps), and the worst register
+path ``u_ctrl.g_copy[4].last_r`` to ``g_lane[38].u_lane.record[12]`` (+5.4
+ps). The clocks check's closest item moved from the slow corner (0.85 ps
+inside the limit in run 19) to the fast one, ``u_in.dm_ready`` at 43.3 ps
+(3.7 ps inside): the ECO swapped its leaf buffer to SLVT for its 49.6 ps
+at SS, judged at the slow corner only.
+
+Own checks on the same database: ``make scan-sim``, ``make xcheck``,
+``make latency`` (R = 5, W = 4), ``make check-latency-timing`` (R = 5,
+W = 4 routed, worst stage slack 66.3 ps), ``make check-slvt`` (13.29%) and
+``make check-floorplan`` passed. ``make check-clock-tree`` met every
+target at SS and the clock pin slew at every corner (56.8 / 50.3 / 47.9 ps
+against 75 / 54 / 50; ``ldpc_dec_clock_tree.txt``), and failed on the port
+spread at TT and FF (40.6 and 43.3 ps against 40, ``u_in.dm_ready``).
+The sign-off command took 35 min.

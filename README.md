@@ -9,61 +9,70 @@ lanes and 23 SRAM macros. It is a flat ASAP7 block clocked at 1.0625 GHz
 
 ![Routed ldpc_dec](runs/ldpc_dec_routed.png)
 
-The current layout is run 18, built by `make signoff` on the frozen RTL.
+The current layout is run 20, built from commit 922e13c on the frozen RTL.
 The block is **not signed off**: the sign-off command gives **SIGNOFF OPEN**
 (27 checks pass; open: goals). Every timing, electrical, clock, IR, routing,
 DRC and LVS check passes. The one open class is the outline goals
 `width_um` and `height_um` of the locked limits, which the command does not
 measure (it gives `die_width_um` and `die_height_um`, 282 um each), so they
 stand in `signoff/pending` until the lock is corrected. The project's own
-clock tree check misses its own, tighter targets (see the table).
+clock tree check misses one of its own, tighter targets: the port registers'
+spread at TT and FF (see the table).
 
-How run 18 was made: commit 2285716 (the global-route stage repairs slew
-once more on its final routes) was checked out clean, its build folder given
-run 17's first six stage databases, whose stage keys (the hash of each
-stage's inputs) that commit leaves unchanged, and `make route` then
-`make signoff` rebuilt from global routing on. Run 17 itself was `make
-route` and `make signoff` from a clean checkout of commit 876fa7e with an
-empty build folder (SIGNOFF FAIL only on the rows of `signoff/pending` that
-nothing failed under any more, and on nine slew pins, which run 18 mends).
-Before run 18's sign-off step began, its checkout took commit ba4b1d5, which
-changes only `signoff/pending`. Global routing took 22 min, detailed routing
-66 min at a peak of 43.6 GB on 12 threads, the ECO, fill and GDS 12 min,
-the sign-off command 36 min, and the whole `make signoff` from the ECO
-on 1 h 19 min. `make signoff` exits 1: SIGNOFF OPEN, and the own clock
-tree check misses its targets.
+How the runs were made:
+
+- Run 19 is one whole `make signoff` of commit 15ce9df (run 18's flow) in a
+  clean checkout with no build folder: 3 h 7.5 min, the largest process
+  (detailed routing on 12 threads) at 45.4 GB, the machine's used memory at
+  44.8 GB of 47. Its databases equal run 18's byte for byte and its verdict
+  is the same, SIGNOFF OPEN (goals only), with the own clock tree check
+  missing its targets for port spread at SS (46.2 ps) and clock pin slew
+  (56.9 ps at TT). So the flow repeats exactly from the committed files.
+- Run 20 adds the split clock leaves (commit 508f896), detailed routing on
+  8 threads (402d93e) and the routed ECO's port clock swaps and repeated
+  setup round (8ca7ffd, 922e13c). It took run 19's first five stage
+  databases, whose stage keys (the hash of each stage's inputs) those
+  commits leave unchanged, and rebuilt from the clock tree on; its ECO and
+  everything after it ran from commit 922e13c, after a first ECO on 8ca7ffd
+  had left setup 1.2 ps short and was stopped. Detailed routing took 95 min
+  at a peak of 42.0 GB, the ECO, fill and GDS 13 min, the sign-off command
+  35 min and the own checks and views about 33 min. So run 20 is not one
+  whole `make signoff` from an empty build folder; run 19 is, on the
+  commit before these changes.
+
+`make signoff` exits 1 on both: SIGNOFF OPEN, and the own clock tree check.
 
 ## Targets and results
 
-Sign-off figures are run 18's (`signoff run --record`, commit ba4b1d5,
-`runs/signoff.csv`), unless a row names another run. Run 15 was the previous
-release.
+Sign-off figures are run 20's (`signoff run --record`, commit 922e13c,
+`runs/signoff.csv`), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 18 sign-off |
-| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 55.9 ps) | `make latency`, `make check-latency-timing`, run 18 |
-| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 337.8 ps) | same |
-| Cells | about 50,500 planned, 150,000 allowed | 100,048 synthesized, 112,580 placed and routed | run 18 |
-| Setup, 941 ps, SS, 5% OCV | met | met: +6.7 ps at SS, +103.5 ps at TT, +151.8 ps at FF | run 18 sign-off |
-| Hold, every corner | met | met: +16.6 ps at SS, +8.6 ps at TT, +3.6 ps at FF | run 18 sign-off |
-| Slew and capacitance | Liberty's limits | met: worst slew 0.297 ns at SS (0.32 allowed), worst capacitance 21.3 fF (23.04) | run 18 sign-off |
-| Clock pin slew at TT | at most 60 ps | met: 56.9 ps worst of 23,625 | run 18 sign-off |
-| Port register skew | within 47.05 ps of the mean at SS | met: 46.2 ps (`g_lane[37].u_lane.q_line[8]`), 0 of 202 over | run 18 sign-off |
-| Clock tree targets (own check) | specification, section Clock tree | insertion 401.1 / 314.9 / 267.2 ps and flop skew 124.9 / 94.2 / 81.9 ps at SS / TT / FF, met; port spread **46.2** / 37.5 / 37.8 ps against 40, missed at SS; clock pin slew **56.9 ps at TT on 7 pins** against 54 and **56.0 ps at FF on 8 pins** against 50, missed (all at the bank write registers `g_bank[5].u_bank.u_ram_hi.wdata[*]`) | run 18, `make check-clock-tree` |
-| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 46.1% at floorplan, 50.1% after global routing | run 18 |
-| Routing | M1 to M7, clean | 0 violations, 914,903 um of wire, 1,277,489 vias | run 18 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 18 sign-off |
-| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 18 sign-off |
-| Power | (reported) | 234.5 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 18 sign-off |
-| SLVT share | at most 32% of cells | 13.33% (15,004 of 112,580 cells) | run 18, `make check-slvt` |
-| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 18 sign-off |
-| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 18 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 18 sign-off |
-| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 18, `make scan-sim` |
-| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 18, `make views dropin` |
-| Outline goals of the lock | width_um, height_um | cannot be judged: the command measures die_width_um and die_height_um (282 um each) | run 18 sign-off, listed in `signoff/pending` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; goals open (the lock's figure names) | run 18, commit ba4b1d5 |
+| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 20 sign-off |
+| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 66.3 ps) | `make latency`, `make check-latency-timing`, run 20 |
+| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 321.7 ps) | same |
+| Cells | about 50,500 planned, 150,000 allowed | 100,048 synthesized, 112,778 placed and routed | run 20 |
+| Setup, 941 ps, SS, 5% OCV | met | met: +4.9 ps at SS, +104.9 ps at TT, +151.4 ps at FF | run 20 sign-off |
+| Hold, every corner | met | met: +15.7 ps at SS, +7.9 ps at TT, +3.2 ps at FF | run 20 sign-off |
+| Slew and capacitance | Liberty's limits | met: worst slew 0.299 ns at SS (0.32 allowed), worst capacitance 19.0 fF (23.04) | run 20 sign-off |
+| Clock pin slew at TT | at most 60 ps | met: 50.3 ps worst of 23,625 (56.9 ps in run 19) | run 20 sign-off |
+| Port register skew | within 47.05 ps of the mean at SS | met: 38.3 ps at SS (`g_lane[37].u_lane.q_line[8]`), 40.6 ps at TT and 43.3 ps at FF (`u_in.dm_ready`), 0 of 202 over | run 20 sign-off |
+| Clock tree targets (own check) | specification, section Clock tree | insertion 396.7 / 310.8 / 263.4 ps and flop skew 120.7 / 88.1 / 78.4 ps at SS / TT / FF, met; clock pin slew 56.8 / 50.3 / 47.9 ps against 75 / 54 / 50, met; port spread 38.3 ps at SS, met, **40.6 ps at TT and 43.3 ps at FF** against 40, missed (`u_in.dm_ready`) | run 20, `make check-clock-tree` |
+| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 46.1% at floorplan, 50.1% after global routing | run 20 |
+| Routing | M1 to M7, clean | 0 violations, 912,227 um of wire, 1,276,843 vias | run 20 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 20 sign-off |
+| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 20 sign-off |
+| Power | (reported) | 234.6 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 20 sign-off |
+| SLVT share | at most 32% of cells | 13.29% (14,991 of 112,778 cells) | run 20, `make check-slvt` |
+| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 20 sign-off |
+| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 20 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 20 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 20, `make scan-sim` |
+| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 20, `make views dropin` |
+| Outline goals of the lock | width_um, height_um | cannot be judged: the command measures die_width_um and die_height_um (282 um each) | run 20 sign-off, listed in `signoff/pending` |
+| Whole `make signoff` from an empty build folder | (time and memory recorded) | 3 h 7.5 min; largest process 45.4 GB, machine 44.8 GB of 47 | run 19, commit 15ce9df |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; goals open (the lock's figure names) | run 20, commit 922e13c |
 
 Figures come from the runs named (`runs/runs.rst`, `runs/signoff.csv`).
 Timing figures rest on the SRAMs' typical-only Liberty views (with a 10%
@@ -81,7 +90,7 @@ is recorded with it.
 | Die area | 79,524 um2 |
 | L area (northeast quarter removed) | 59,643 um2 |
 | Utilization of the L at floorplan | 46.1% (15,959 um2 of cells with scan flops and taps, 11,517 um2 of macros) |
-| Utilization of the L routed | 50.1% (18,337 um2 of cells and taps by the flow's count, fill left out, run 18) |
+| Utilization of the L routed | 50.1% (18,348 um2 of cells and taps by the flow's count at global routing, fill left out, run 20) |
 
 The last RTL changes before the freeze copy the broadcast registers (lane
 controls, shifter selects, reset, record row select) so that each copy drives
@@ -106,8 +115,8 @@ four-state reset simulation.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make gds` | the clock tree, routing, the routed ECO, fill and GDS, into `build/ldpc_dec/` (about 2.5 hours on 8 threads and 12 for routing; routing peaks at 44 GB, so never run two at once) |
-| `make eco` | the routed timing ECO alone: extraction, threshold swaps for setup, hold and slew (no net is routed again), extracted timing |
+| `make gds` | the clock tree, routing, the routed ECO, fill and GDS, into `build/ldpc_dec/` (about 2.5 hours on 8 threads; detailed routing takes about 95 min and peaks at 42 GB, so never run two at once) |
+| `make eco` | the routed timing ECO alone: extraction, threshold swaps for the port registers' clocks, setup, hold and slew, delay cells for hold where no swap reaches (their nets routed again), extracted timing |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/ldpc_dec.toml`, the own checks below and the views |
 | `make views` | the hand-off views into `build/views/` (doc/integration.rst) |
 | `make dropin` | four instances placed from the views in a stand-in modem floorplan and checked; `make dropin-bad-notch` shows it refusing an obstructed notch |
@@ -138,36 +147,36 @@ fails.
 
 ## Open items and known weaknesses
 
-The one open class of run 18 stands in `signoff/pending` with its reason.
+The one open class of run 20 stands in `signoff/pending` with its reason.
 
 - The locked goals name `width_um` and `height_um`, which the sign-off
   command does not measure (it gives `die_width_um` and `die_height_um`, 282
   um each), so `goals` reports an error for them; both stand in
   `signoff/pending` for the lock to be corrected.
-- Margins are thin: setup +6.7 ps at SS, hold +3.6 ps at FF, and the port
-  registers 46.2 ps from the flops' mean against 47.05 ps
-  (`g_lane[37].u_lane.q_line[8]`, a chain end in a late lane leaf). The
-  project's own clock targets (40 ps of port spread, 54 ps of clock pin slew
-  at TT) are missed: the clock pin slew at TT rose from 51.3 ps (run 15) to
-  56.9 ps. The step that clocks late port registers from higher in their
-  branch moved none in runs 17 and 18 (their leaf buffers add about 60 ps,
-  so the node above lies as far on the other side of the mean), and a trunk
-  of the project's own, with the lane groups' gates fed at equal delay, is
-  still the cure (`runs/clock_tree.rst`).
-- The routed ECO adds no cells. With new cells its detailed routing stopped
-  with DRT-1231 in every attempt (run 14 twice, run 15 three times,
-  `runs/routing.rst`). It mends setup, hold and slew by threshold swaps
-  only, chosen in one session and made on the routed database in another
-  without the global router; in run 18 it needed 13 swaps for setup and none
-  for hold or slew, which are closed before routing (hold with 20 ps more
-  margin on the macros' data pins, slew by a second design repair on the
-  final global routes). The sign-off command's notes on closing describe a
-  cure (destroy the wires of the nets that DRT-1231 names and route again),
-  not yet tried here.
-- The hold-swap pass of the ECO (slower flavours, RVT included) was tried on
-  run 15's routed database only (hold -18.5 to -1.5 ps on the ECO's
-  estimate); runs 17 and 18 met hold without it, so its effect on a
-  sign-off run is not shown.
+- The own clock tree check misses its port-spread target at TT and FF:
+  `u_in.dm_ready` lies 40.6 ps (TT) and 43.3 ps (FF) after the flops' mean
+  against 40 (the sign-off limit, 47.05 ps, is met). The routed ECO's port
+  clock swaps judge the slow corner alone: they took `dm_ready`'s leaf buffer
+  to SLVT for its 49.6 ps at SS (37.3 after), which left it late at the fast
+  corners. Judging each swap at both corners of the ECO's session is the next
+  step. Earlier attempts at the port spread: chain ends within 60 um (runs
+  17 to 19), moving late port registers up their branch (moved none in runs
+  17 to 19), and these swaps (46.2 to 38.3 ps at SS in run 20).
+- Margins stay thin: setup +4.9 ps at SS (an output path to `scan_out[14]`),
+  hold +3.2 ps at FF, the port registers 3.7 ps inside their limit at FF.
+- The routed ECO can now add hold delay cells where no swap reaches and
+  route their nets, repeating a routing attempt that stops on a pin without
+  access point (DRT-1231) with that pin's net routed again, as the sign-off
+  command's notes on closing advise. This routing has not been shown to
+  pass: run 20 needed no delay cell, and the trial on run 15's database (two
+  cells) was stopped in its first routing iteration to keep memory for
+  run 19's sign-off steps (`runs/routing.rst`).
+- Detailed routing runs on 8 threads (42.0 GB at its peak, 95 min) since
+  run 20; on 12 it took 44.3 GB and 69 min (run 19). The saving in memory is
+  small, and nothing of size may run beside it either way.
+- The hold-swap pass of the ECO mended run 20's routed hold misses (-2.5 to
+  +3.2 ps at FF with 20 cells slowed); the leaf split and the swaps moved
+  setup from +6.7 ps (run 19) to +4.9 ps at SS.
 - Static IR drop (0.746% and 0.759%) is met. Note that the sign-off command
   adds the specification's macro figures for IR to the macros' own Liberty
   power (5.7 mW for each bank macro), so the bank macros count 6.9 mW each
