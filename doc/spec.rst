@@ -476,13 +476,25 @@ clock leaf between them; the longer scan wire costs nothing at the shift
 clock's 10 ns. A port register still more than 20 ps after the mean then
 moves its clock pin alone up its leaf's buffer chain, to the node within
 40 um whose arrival comes nearest the mean, and back if that is no nearer.
-On the routed database, the ECO measures the port registers again on
-extracted parasitics at SS, and each one more than 40 ps from the flops'
-mean gets its leaf buffer, then the buffer above, swapped to a faster
-threshold flavour (late) or a slower one (early) until it lies within 40
-ps. A swap keeps every pin shape, so the clock wires stay as routed; the
-leaf's other registers move with it, and the ECO's setup and hold swaps
-time them after it.
+A port register that is still late after that, having no node within reach
+of its leaf buffer, has the leaf buffer's input moved up in the same way,
+with all the leaf's registers: the leaf of ``u_in.dm_ready`` and
+``u_in.beat_valid`` at the west edge took its input over a 104 um wire
+(60 ps at SS, 64 ps at FF after routing in run 20), which no threshold swap
+on the routed database could make up at the fast corner, where that wire is
+a larger part of the insertion delay. On the routed database, the ECO
+measures the port registers again on extracted parasitics at both its
+corners: the late arrival at SS and the early arrival at FF divided by the
+early derate, so that it compares with the mean of early and late arrival
+that the clock tree check takes. Each one more than 37 ps from the flops'
+mean at either corner gets its leaf buffer, then the buffer above, swapped
+to a faster threshold flavour (late) or a slower one (early) until it lies
+within 37 ps at both, 3 ps inside the target below for the difference
+between the ECO's parasitics and the check's own extraction. A register
+late at one corner and early at the other is left as it is and reported. A
+swap keeps every pin shape, so the clock wires stay as routed; the leaf's
+other registers move with it, and the ECO's setup and hold swaps time them
+after it.
 
 Hold is repaired on the short branch: each failing path gets its delay cell
 on the input pin nearest its endpoint whose setup slack keeps a floor

@@ -1,13 +1,15 @@
 # ldpc_dec macro clock taps after the clock tree
 
-# Mean late clock arrival of the flops at the slow corner
-proc flop_mean_arrival {} {
+# Mean clock arrival of the flops: the late one by default, which is the slow
+# corner's when both the slow and the fast corner are loaded, or the early
+# one (arrival_min_rise, the fast corner's) when asked
+proc flop_mean_arrival {{property arrival_max_rise}} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
         set inst [[sta::sta_to_db_pin $pin] getInst]
         if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin $property]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
         set sum [expr {$sum + $arrival}]
         incr count
@@ -230,6 +232,22 @@ proc port_register_clock_pins {} {
 # than the mean by more than late_limit is moved, alone, to the buffer
 # output above its leaf whose arrival comes nearest the mean, within reach
 # of its present driver.
+# A late port register whose leaf buffer hangs on a long wire then gets a
+# driver of its own for that leaf: in run 20, u_in.dm_ready and
+# u_in.beat_valid ended a leaf at the west edge whose input wire ran 104 um
+# from its driver, and lay 52 ps after the mean at this stage and 50 ps at
+# the fast corner. The register pass had no node within reach of the leaf
+# buffer, and threshold swaps on the routed database (leaf, parent and
+# grandparent) left it 40.6 ps late at the fast corner, where the wire is a
+# larger part of the delay. Moving the leaf's input up to the node above
+# its driver (25 um from the driver and 78 um from the leaf) took the leaf
+# from 57 ps late to 37 ps early at this stage, but the long wire on that
+# node made the other quarter of the register tree 16 ps later, which cost
+# a controller path to the lanes 10 ps of setup at global route. So the leaf
+# gets a copy of its driver beside the node above, fed from that node: the
+# leaf keeps its number of stages, its wire is shorter, and the node above
+# sees one more buffer input only. A leaf that ends no nearer the mean goes
+# back to its driver.
 proc retap_port_registers {late_limit reach} {
     set target [flop_mean_arrival]
     set pins [port_register_clock_pins]
@@ -242,6 +260,75 @@ proc retap_port_registers {late_limit reach} {
     puts [format "port registers: %d, later than the mean by more than %.0f ps: %d" \
         [llength $pins] $late_limit [llength $late]]
     retap_pass $late $target $reach
+    estimate_parasitics -placement
+    redrive_far_leaves $pins $late_limit $reach
+}
+
+# Give the far leaf buffer of a late port register a driver beside the node
+# above its present driver
+proc redrive_far_leaves {pins late_limit reach} {
+    set block [ord::get_db_block]
+    set target [flop_mean_arrival]
+    set leaves [dict create]
+    foreach iterm $pins {
+        if {[tap_arrival $iterm] - $target <= $late_limit} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        dict set leaves [$leaf getName] $leaf
+    }
+    set moves {}
+    set count 0
+    foreach leaf [dict values $leaves] {
+        set input [$leaf findITerm A]
+        set old_net [$input getNet]
+        set driver [[$old_net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$leaf getLocation] x y
+        lassign [$driver getLocation] dx dy
+        if {abs($x - $dx) + abs($y - $dy) <= [dbu $reach]} continue
+        set up_net [[$driver findITerm A] getNet]
+        set up_driver [$up_net getFirstOutput]
+        if {$up_driver eq "NULL"} continue
+        lassign [[$up_driver getInst] getLocation] ux uy
+        set arrival [tap_arrival $input]
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_leaf_driver_$count]
+        set copy_net [odb::dbNet_create $block clock_leaf_driver_net_$count]
+        $copy_net setSigType CLOCK
+        $copy setLocation $ux $uy
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $up_net
+        [$copy findITerm Y] connect $copy_net
+        $input disconnect
+        $input connect $copy_net
+        lappend moves [list $input $arrival $old_net $copy $copy_net [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}] \
+            [expr {(abs($x - $ux) + abs($y - $uy)) / 1000.0}]]
+        incr count
+    }
+    puts [format "leaf buffers of port registers later than the mean by more than %.0f ps: %d, %d of them more than %.0f um from their driver" \
+        $late_limit [dict size $leaves] $count $reach]
+    if {$count == 0} return
+    estimate_parasitics -placement
+    set kept 0
+    foreach move $moves {
+        lassign $move input arrival old_net copy copy_net old_length new_length
+        set now [tap_arrival $input]
+        if {abs($now - $target) < abs($arrival - $target)} {
+            incr kept
+            set verdict kept
+        } else {
+            $input disconnect
+            $input connect $old_net
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $copy_net
+            set verdict "taken back"
+        }
+        puts [format "  %s: %.1f ps with its driver %.0f um away, %.1f ps with a driver of its own %.0f um away (mean %.1f): %s" \
+            [[$input getInst] getName] $arrival $old_length $now $new_length $target $verdict]
+    }
+    puts "gave $kept far leaf buffers a driver of their own"
+    estimate_parasitics -placement
 }
 
 # Give a far group of a leaf's registers a leaf buffer of its own

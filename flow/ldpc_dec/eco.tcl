@@ -60,7 +60,7 @@ set_macro_extension 2
 global_route -start_incremental
 
 # Port registers' clocks first, since they move the timing of their leaves
-port_clock_swaps 40.0 2
+port_clock_swaps 37.0 2
 
 # Repair setup by threshold swaps alone
 # A swap between threshold flavours keeps every pin shape, so every net

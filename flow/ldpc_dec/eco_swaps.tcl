@@ -149,26 +149,56 @@ proc slew_swaps {{passes 3}} {
 
 # Bring the port registers' clocks towards the flops' mean by threshold swaps
 # The clocks check holds each port register within 47.05 ps of the flops'
-# mean arrival at the slow corner, and the specification aims at 40. In runs
-# 18 and 19 the two latest, chain ends in late lane leaves, lay 46.2 and
-# 45.8 ps after the mean on routed parasitics. A port register farther from
-# the mean than limit gets its leaf buffer swapped to a faster flavour (a
-# late one) or a slower one (an early one), then the buffer above, up to
-# levels buffers, until it lies within the limit. A swap keeps every pin
-# shape, so the clock wires stay as routed; the leaf's other registers move
-# with it, and the setup and hold swaps that follow time them again.
+# mean arrival at the slow corner, and the specification aims at 40 at every
+# corner. In runs 18 and 19 the two latest, chain ends in late lane leaves,
+# lay 46.2 and 45.8 ps after the mean on routed parasitics. A port register
+# farther from the mean than limit at either corner gets its leaf buffer
+# swapped to a faster flavour (a late one) or a slower one (an early one),
+# then the buffer above, up to levels buffers, until it lies within the limit
+# at both. A swap keeps every pin shape, so the clock wires stay as routed;
+# the leaf's other registers move with it, and the setup and hold swaps that
+# follow time them again.
+# Run 20 judged the slow corner only: u_in.dm_ready, 49.6 ps late there, got
+# a faster leaf buffer that brought it to 38.3 ps at SS, but it stayed 40.6
+# ps late at TT and 43.3 ps at FF, where a buffer's delay is a smaller part
+# of the insertion delay. With the slow and the fast corner loaded, the late
+# arrival (arrival_max_rise) is the slow corner's and the early one
+# (arrival_min_rise) the fast corner's; the fast offset is divided by the
+# constraints' early derate (0.95) to compare it with the mean of early and
+# late arrival that the clock tree check measures. A register that is late
+# at one corner and early at the other is left as it is and reported.
+proc port_clock_offsets {pin slow_mean fast_mean} {
+    set slow [expr {[get_property $pin arrival_max_rise] - $slow_mean}]
+    set fast [expr {([get_property $pin arrival_min_rise] - $fast_mean) / 0.95}]
+    return [list $slow $fast]
+}
+
+# The offset of the two that lies farther from the mean
+proc port_clock_worst {offsets} {
+    lassign $offsets slow fast
+    return [expr {abs($slow) >= abs($fast) ? $slow : $fast}]
+}
+
 proc port_clock_swaps {limit levels} {
-    set target [flop_mean_arrival]
+    set slow_mean [flop_mean_arrival arrival_max_rise]
+    set fast_mean [flop_mean_arrival arrival_min_rise]
     set swapped 0
     set worst 0.0
     foreach iterm [port_register_clock_pins] {
         set inst [$iterm getInst]
         set pin [get_pins [$inst getName]/CLK]
-        set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+        set offsets [port_clock_offsets $pin $slow_mean $fast_mean]
+        set before $offsets
+        set offset [port_clock_worst $offsets]
         set worst [expr {max($worst, abs($offset))}]
         if {abs($offset) <= $limit} continue
+        lassign $offsets slow fast
+        if {$slow * $fast < 0 && min(abs($slow), abs($fast)) > $limit} {
+            puts [format "port register %s: %.1f ps from the mean at the slow corner and %.1f at the fast one, on opposite sides; left as it is" \
+                [$inst getName] $slow $fast]
+            continue
+        }
         set direction [expr {$offset > 0 ? "faster" : "slower"}]
-        set before $offset
         set net [$iterm getNet]
         for {set level 0} {$level < $levels && abs($offset) > $limit} {incr level} {
             set driver [$net getFirstOutput]
@@ -180,20 +210,25 @@ proc port_clock_swaps {limit levels} {
             if {$twin ne ""} {
                 replace_cell [get_cells [$buffer getName]] $twin
                 incr swapped
-                set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+                set offsets [port_clock_offsets $pin $slow_mean $fast_mean]
+                set offset [port_clock_worst $offsets]
             }
             set net [[$buffer findITerm A] getNet]
         }
-        puts [format "port register %s: %.1f ps from the mean, %.1f ps after the swaps" \
-            [$inst getName] $before $offset]
+        puts [format "port register %s: %.1f (slow) and %.1f (fast) ps from the mean, %.1f and %.1f after the swaps" \
+            [$inst getName] {*}$before {*}$offsets]
     }
-    set target [flop_mean_arrival]
-    set after 0.0
+    set slow_mean [flop_mean_arrival arrival_max_rise]
+    set fast_mean [flop_mean_arrival arrival_min_rise]
+    set after_slow 0.0
+    set after_fast 0.0
     foreach iterm [port_register_clock_pins] {
         set pin [get_pins [[$iterm getInst] getName]/CLK]
-        set after [expr {max($after, abs([get_property $pin arrival_max_rise] - $target))}]
+        lassign [port_clock_offsets $pin $slow_mean $fast_mean] slow fast
+        set after_slow [expr {max($after_slow, abs($slow))}]
+        set after_fast [expr {max($after_fast, abs($fast))}]
     }
-    puts [format "port clock swaps: %d clock buffers swapped, port registers within %.1f ps of the mean (%.1f before)" \
-        $swapped $after $worst]
+    puts [format "port clock swaps: %d clock buffers swapped, port registers within %.1f ps of the mean at the slow corner and %.1f at the fast one (%.1f before)" \
+        $swapped $after_slow $after_fast $worst]
     return $swapped
 }
