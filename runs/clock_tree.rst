@@ -336,3 +336,70 @@ FF) against run 19's 60.6 / 56.9 / 56.0 ps, so the own slew targets (75 /
 tree cells against 2,023). The port spread at global route was 2 ps worse
 than run 19's, and routed ``u_in.dm_ready`` lay 49.6 ps after the mean at
 SS, which the routed ECO's port clock swaps brought to 37.3 ps.
+
+Run 21: a driver of its own for the far leaf of ``u_in.dm_ready``
+------------------------------------------------------------------
+
+Run 20's own clock tree check missed its port target at TT (40.6 ps) and FF
+(43.3 ps), both on ``u_in.dm_ready`` and ``u_in.beat_valid``. The ECO's
+port clock swaps, judged at both of its corners (late arrival at SS, early
+arrival at FF divided by the early derate), were tried on run 20's routed
+database: the leaf and its parent to SLVT left ``dm_ready`` 32.5 ps late at
+SS and 41.9 ps at FF on the ECO's parasitics, and the grandparent as well
+40.6 ps at FF. The routed clock path at FF showed why: the leaf
+``clkbuf_leaf_3_clk_regs`` at (5.8, 40.8) um, beside the input port
+registers at the west edge, took its input from
+``clkbuf_3_0__f_clk_regs`` at (61.7, 88.6) um over 104 um of wire, 60 ps
+of wire delay at SS and 64 ps at FF, with 182 to 193 ps of slew at the
+leaf's input. A threshold swap speeds the buffers, not that wire, whose
+delay is a larger part of the insertion delay at FF. At the tree stage
+(placement parasitics) the same registers lay 52.4 ps (SS) and 50.9 ps (FF)
+after the mean, and moving them alone up their chain found no node within
+40 um of the leaf buffer (run 20's log: moved 0 of 31).
+
+Two changes to the tree stage were tried on run 20's placement, each with
+the tree stage and global routing:
+
+==========================================  ==================  =====================
+Trial                                       Leaf of dm_ready    Global route, setup
+                                            at the tree stage   at SS
+==========================================  ==================  =====================
+run 20 (no change)                          +57.5 ps            -11.4 ps, TNS -42.5
+leaf input moved up to the node above       -37.2 ps            -15.0 ps, TNS -127.5
+leaf given a copy of its driver there       -11.2 ps            -26.2 ps, TNS -543.6
+==========================================  ==================  =====================
+
+(The leaf column is the mean clock arrival of the leaf's registers less the
+flops' mean, late arrival at SS, from the stage's log.) Moving the leaf's
+input onto ``clknet_2_0_1_clk_regs``, 25 um from the old driver and 78 um
+from the leaf, overshot and hung the 78 um wire on a node of the register
+tree: the other quarter of that tree came 16 ps later, and so did the
+launch clock of ``u_ctrl.old_strobe[0]``, whose fan-out to the lanes'
+shadow registers is the worst setup path at global route. A copy of the
+old driver beside that node, fed from it, leaves the node one more buffer
+input and the leaf its number of stages on a shorter wire; at the tree
+stage it put ``dm_ready`` 20.4 ps before the mean at SS and 6.6 ps before it
+at FF (the ECO's measure), and two other late leaves got a driver of their
+own as well (``clkbuf_leaf_51_clk_regs``, ``clock_far_buffer_114074`` of
+``u_sync.stage1``). That is commit 87e4f36, which run 21 builds from an
+empty folder.
+
+Its global-route setup is worse, with the launch clock of
+``u_ctrl.old_strobe[0]`` as in run 20 (506.0 against 507.0 ps): the path's
+two ``BUFx3`` fan-out buffers stayed LVT this time, where run 20's repair
+had made one SLVT, so the difference lies in the repair's choices on a
+changed netlist, not in the clock. The routed ECO's threshold swaps have
+that path's LVT cells to work with.
+
+Routed in run 21 (``routing.rst``, ``signoff.rst``), the port registers lay
+within 36.6 / 23.4 / 16.3 ps of the flops' mean at SS / TT / FF (own check
+and sign-off command alike; run 20: 38.3 / 40.6 / 43.3 ps), all led by
+``g_lane[32].u_lane.q_line[26]``; the ECO's port clock swaps moved three
+lane leaves and not ``dm_ready``'s. Insertion (398.4 / 312.2 / 264.7 ps)
+and skew (120.8 / 88.6 / 80.3 ps) stayed inside their targets. The clock
+pin slew rose at FF: two pins at 50.1 ps against the own 50 (47.9 ps in
+run 20), ``u_in.build_tag[2]`` the worst, on the leaf
+``clkbuf_4_4_0_u_in.g_quarter[3].quarter_clk``, whose buffer stands 38 to
+54 um from each of its seven registers. The leaf split leaves such a leaf
+alone, since all its registers are far; the buffer belongs at their centre,
+which the tree stage does not yet do for a leaf of the builder's.

@@ -238,3 +238,55 @@ session made them, legalized them and removed the wires of their two nets.
 Its detailed routing was stopped in its first iteration, to keep memory
 for run 19's sign-off steps, so whether the router now passes the
 DRT-1231 stops has not been shown.
+
+The same test was run again in full on commit 42d047f (``scripts/eco_route.sh``
+on 8 threads, the two cells of run 15's database):
+
+- Attempt 1 stopped in the router's first iteration on ``[ERROR DRT-1231]
+  Pin g_lane[24].u_lane.q_line[23]_reg/SE does not have access point``, and
+  noted the pin's net (``scan_en_9_leaf_net_19``).
+- Attempt 2, with that net routed again, passed that pin: its first
+  iteration ended with 417 violations, its second with 413 (about 20
+  minutes each, peak 43.1 GB in the router log), and the third stopped on
+  ``Pin u_in.load_data[56]_reg/SI does not have access point``, a pin the
+  first attempt had not reached.
+- Attempt 3 was stopped in its pin access step, to free the memory for
+  run 21.
+
+So the retry mends the pin that stopped it, but the ECO's detailed routing
+of two new cells works over the whole die: it takes as much memory as the
+full detailed route (43 GB of the machine's 47) and more than 20 minutes an
+iteration, and its violations hardly fell in two iterations. The delay-cell
+path therefore stays a fallback that no run has needed since run 19 and that
+has not been shown to finish; a routing step confined to the changed nets'
+region is what it lacks.
+
+Run 21: the whole ``make signoff`` of commit 87e4f36
+----------------------------------------------------
+
+Run 21 builds commit 87e4f36 from an empty build folder (``signoff.rst``).
+Its first five stage databases are run 20's byte for byte; its clock tree
+gave three far leaves a driver of their own (``clock_tree.rst``), and its
+tree and global-route databases equal those of the trial on run 20's
+placement. Global routing ended with no overflow, no slew or capacitance
+miss and +10.0 ps of hold, but -26.2 ps of setup at SS (TNS -544 ps, 45
+endpoints), against -11.4 ps in run 20: the worst paths are the controller's
+fan-out from ``u_ctrl.old_strobe[0]`` to the shadow registers of lane 3 and
+from ``u_ctrl.g_copy[1].first_r`` to lane 8's record registers, whose
+fan-out buffers the repair left LVT this time.
+
+Detailed routing took 104 minutes on 8 threads (6,262 s in the stage, 1 h
+39 min in the router) at a peak of 41.8 GB in the router log, with 44,396,
+6,947, 4,986, 117, 7, 2 and 0 violations after its iterations. Extracted,
+the routed design missed setup by 29.4 ps at SS (TNS -466 ps, 31 endpoints)
+and hold by 5.5 ps at FF (TNS -26 ps, 10 endpoints).
+
+The ECO closed both by threshold swaps alone, 54 in all: its port clock
+swaps moved three buffers (``g_lane[16].u_lane.shadow[5]`` from 43.3 ps
+before the mean at SS to 24.1, ``g_lane[37].u_lane.q_line[8]`` from 40.5 to
+34.7 ps after it, ``g_lane[32].u_lane.q_line[26]`` from 42.4 to 36.8 ps),
+while ``u_in.dm_ready`` was no longer among the late ones; one setup round
+reached +6.0 ps with no resize to undo; three hold-swap passes slowed 30
+cells and left hold at +3.0 ps at FF. No path needed a delay cell, so the
+routing session only made the swaps (11 s). The ECO took 7 minutes in all
+(extraction 50 s, choice 206 s, swaps 11 s, timing 162 s).

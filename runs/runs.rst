@@ -8,7 +8,7 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, run 20 on 8 throughout. Run 15 is the clean-checkout run of
+to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, runs 20 and 21 on 8 throughout. Run 15 is the clean-checkout run of
 ``make signoff`` on commit 003ffa0. Run 17 is ``make route`` and then ``make
 signoff`` in a clean checkout of commit 876fa7e with an empty build folder.
 Run 18 is the same for commit 2285716, which changes only the global-route
@@ -19,7 +19,10 @@ unchanged, so it rebuilt from global routing on. Run 19 is one whole
 its databases equal run 18's byte for byte (``signoff.rst``). Run 20 takes
 the split clock leaves, 8 routing threads and the ECO's port clock swaps
 (commits 508f896 to 922e13c) from run 19's first five stages, whose keys
-those commits leave unchanged (``routing.rst``).
+those commits leave unchanged (``routing.rst``). Run 21 is one whole ``make signoff`` of
+commit 87e4f36 (a driver of its own for the far leaf of ``u_in.dm_ready``
+and port clock swaps judged at both corners) in a clean checkout with no
+build folder (``signoff.rst``).
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -62,6 +65,11 @@ stand-in    global placement           (a)       (a)          open              
 20          routed, flow's extraction  -13.5     -101         -2.5   0         0    18,348 um2, 50.1%
 20          after ECO, ECO's estimate  +5.4      0            +3.2   0         0    18,348 um2, 50.1%
 20          after ECO, sign-off        +4.9      0            +3.2   0         0    18,348 um2, 50.1%
+21          clock tree                 -48.9     -49          -37.2                 17,948 um2, 49.4%
+21          global routing             -26.2     -544         +10.0  0              18,338 um2, 50.1%
+21          routed, flow's extraction  -29.4     -466         -5.5   0         0    18,338 um2, 50.1%
+21          after ECO, ECO's estimate  +6.0      0            +3.0   0         0    18,338 um2, 50.1%
+21          after ECO, sign-off        +6.0      0            +3.0   0         0    18,338 um2, 50.1%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -88,10 +96,10 @@ Records
 - ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
   run 14's grid.
 
-The last rows of runs 17 to 20 give the sign-off command's figures after
-the routed ECO (SIGNOFF OPEN on runs 18 to 20, ``signoff.rst``), and
+The last rows of runs 17 to 21 give the sign-off command's figures after
+the routed ECO (SIGNOFF OPEN on runs 18 to 21, ``signoff.rst``), and
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 20.
+run 21.
 Run 15's last row gives the sign-off command's figures after the routed ECO's
 19 threshold swaps; ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote in that run. Run 16 is a trial of the short-branch hold

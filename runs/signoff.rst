@@ -203,3 +203,70 @@ target at SS and the clock pin slew at every corner (56.8 / 50.3 / 47.9 ps
 against 75 / 54 / 50; ``ldpc_dec_clock_tree.txt``), and failed on the port
 spread at TT and FF (40.6 and 43.3 ps against 40, ``u_in.dm_ready``).
 The sign-off command took 35 min.
+
+Run 21: the whole ``make signoff`` of commit 87e4f36
+----------------------------------------------------
+
+Run 21 is commit 87e4f36 (a driver of its own for a late port register's
+far leaf, the ECO's port clock swaps judged at both corners), checked out
+clean into a new folder whose ``build/`` did not exist, and one ``make
+signoff`` with ``SIGNOFF_ARGS=--record``, timed by ``/usr/bin/time -v`` and
+with the machine's used memory sampled every 15 s:
+
+====================  ============  ===================================
+Step                  Time          Note
+====================  ============  ===================================
+synthesis to          14 min        placement databases equal run 20's
+clock tree                          byte for byte; tree 354 s
+global route          25 min        1,494 s
+detailed route        104 min       6,262 s on 8 threads, peak 41.8 GB
+                                    (router log)
+ECO, fill, GDS        12 min        extraction 50 s, choice 206 s, swaps
+                                    11 s, timing 162 s, fill 296 s,
+                                    stream 16 s
+sign-off command      38 min
+own checks            34.5 min      scan shift 5.9 min, clock tree 7.5
+                                    min, views 16.0 min
+whole                 3 h 48.4 min  exit 2 (SIGNOFF OPEN and the clock
+                                    tree check)
+====================  ============  ===================================
+
+The largest process took 42.8 GB (maximum resident set, ``/usr/bin/time``),
+and the machine's used memory peaked at 42.5 GB of 47.
+
+::
+
+    SIGNOFF OPEN ldpc_dec (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+==============  ========================================  =========================
+Class           Run 21                                    Run 20
+==============  ========================================  =========================
+Setup           +6.0 / +102.9 / +153.6 ps (SS / TT / FF)  +4.9 / +104.9 / +151.4 ps
+Hold            +21.8 / +13.1 / +3.0 ps                   +15.7 / +7.9 / +3.2 ps
+Electrical      slew 0.308 ns at SS, 21.2 fF              0.299 ns, 19.0 fF
+Clock pin slew  50.6 ps at TT (limit 60)                  50.3 ps
+Port registers  36.6 / 23.4 / 16.3 ps (limit 47.05)       38.3 / 40.6 / 43.3 ps
+IR drop         0.746% on VSS, 0.759% on VDD              the same
+Power           234.6 mW at TT on the workload            234.6 mW
+Routing         0 violations, 912,402 um, 1,277,124 vias  912,227 um
+DRC, LVS        pass                                      pass
+Goals           open (``width_um``, ``height_um``)        the same
+==============  ========================================  =========================
+
+The worst setup path is ``u_out.send_part[1]`` to ``u_out.do_data[13]``
+(+6.0 ps), the worst output path ``g_lane[9].u_lane.record[5]`` to
+``scan_out[14]`` (+10.8 ps), the worst hold path
+``u_in.beat_tag[8]`` to ``u_in.u_store.g_slot[1].tag[8]`` at FF (+3.0
+ps). The port registers now lie within 36.6 ps of the mean at SS, all
+corners led by ``g_lane[32].u_lane.q_line[26]``; ``u_in.dm_ready`` is no
+longer among the farthest.
+
+Own checks on the same database: ``make scan-sim``, ``make xcheck``,
+``make latency`` (R = 5, W = 4), ``make check-latency-timing`` (R = 5,
+W = 4 routed, worst stage slack 63.1 ps), ``make check-slvt`` (13.32%) and
+``make check-floorplan`` passed. ``make check-clock-tree`` met every
+target at SS and TT and the insertion, skew and port targets at FF (port
+spread 36.6 / 23.4 / 16.3 ps against 40; ``ldpc_dec_clock_tree.txt``), and
+failed at FF on the clock pin slew: two pins at 50.1 ps against 50
+(``u_in.build_tag[2]``, 47.9 ps in run 20), on a leaf whose buffer stands
+38 to 54 um from each of its seven registers. 16.0 minLINE

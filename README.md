@@ -9,15 +9,16 @@ lanes and 23 SRAM macros. It is a flat ASAP7 block clocked at 1.0625 GHz
 
 ![Routed ldpc_dec](runs/ldpc_dec_routed.png)
 
-The current layout is run 20, built from commit 922e13c on the frozen RTL.
-The block is **not signed off**: the sign-off command gives **SIGNOFF OPEN**
-(27 checks pass; open: goals). Every timing, electrical, clock, IR, routing,
-DRC and LVS check passes. The one open class is the outline goals
-`width_um` and `height_um` of the locked limits, which the command does not
-measure (it gives `die_width_um` and `die_height_um`, 282 um each), so they
-stand in `signoff/pending` until the lock is corrected. The project's own
-clock tree check misses one of its own, tighter targets: the port registers'
-spread at TT and FF (see the table).
+The current layout is run 21, one whole `make signoff` of commit 87e4f36
+on the frozen RTL in a clean checkout with no build folder. The block is
+**not signed off**: the sign-off command gives **SIGNOFF OPEN** (27 checks
+pass; open: goals). Every timing, electrical, clock, IR, routing, DRC and
+LVS check passes. The one open class is the outline goals `width_um` and
+`height_um` of the locked limits, which the command does not measure (it
+gives `die_width_um` and `die_height_um`, 282 um each), so they stand in
+`signoff/pending` until the lock is corrected. The project's own clock tree
+check misses one of its own, tighter targets: two clock pins at FF have
+50.1 ps of slew against the own 50 ps (see the table).
 
 How the runs were made:
 
@@ -39,40 +40,48 @@ How the runs were made:
   35 min and the own checks and views about 33 min. So run 20 is not one
   whole `make signoff` from an empty build folder; run 19 is, on the
   commit before these changes.
+- Run 21 is one whole `make signoff` of commit 87e4f36 (run 20's flow with
+  a driver of its own for a late port register's far leaf, and the ECO's
+  port clock swaps judged at both corners) in a clean checkout with no build
+  folder: 3 h 48.4 min; the largest process (detailed routing on 8 threads) at
+  42.8 GB, the machine's used memory at 42.5 GB of 47. Detailed
+  routing took 104 min, the ECO, fill and GDS 12 min, the sign-off command
+  38 min and the own checks and views 34.5 min.
 
-`make signoff` exits 1 on both: SIGNOFF OPEN, and the own clock tree check.
+`make signoff` fails on runs 19 to 21 (make exits 2): SIGNOFF OPEN, and the
+own clock tree check.
 
 ## Targets and results
 
-Sign-off figures are run 20's (`signoff run --record`, commit 922e13c,
+Sign-off figures are run 21's (`signoff run --record`, commit 87e4f36,
 `runs/signoff.csv`), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 20 sign-off |
-| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 66.3 ps) | `make latency`, `make check-latency-timing`, run 20 |
-| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 321.7 ps) | same |
-| Cells | about 50,500 planned, 150,000 allowed | 100,048 synthesized, 112,778 placed and routed | run 20 |
-| Setup, 941 ps, SS, 5% OCV | met | met: +4.9 ps at SS, +104.9 ps at TT, +151.4 ps at FF | run 20 sign-off |
-| Hold, every corner | met | met: +15.7 ps at SS, +7.9 ps at TT, +3.2 ps at FF | run 20 sign-off |
-| Slew and capacitance | Liberty's limits | met: worst slew 0.299 ns at SS (0.32 allowed), worst capacitance 19.0 fF (23.04) | run 20 sign-off |
-| Clock pin slew at TT | at most 60 ps | met: 50.3 ps worst of 23,625 (56.9 ps in run 19) | run 20 sign-off |
-| Port register skew | within 47.05 ps of the mean at SS | met: 38.3 ps at SS (`g_lane[37].u_lane.q_line[8]`), 40.6 ps at TT and 43.3 ps at FF (`u_in.dm_ready`), 0 of 202 over | run 20 sign-off |
-| Clock tree targets (own check) | specification, section Clock tree | insertion 396.7 / 310.8 / 263.4 ps and flop skew 120.7 / 88.1 / 78.4 ps at SS / TT / FF, met; clock pin slew 56.8 / 50.3 / 47.9 ps against 75 / 54 / 50, met; port spread 38.3 ps at SS, met, **40.6 ps at TT and 43.3 ps at FF** against 40, missed (`u_in.dm_ready`) | run 20, `make check-clock-tree` |
-| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 46.1% at floorplan, 50.1% after global routing | run 20 |
-| Routing | M1 to M7, clean | 0 violations, 912,227 um of wire, 1,276,843 vias | run 20 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 20 sign-off |
-| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 20 sign-off |
-| Power | (reported) | 234.6 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 20 sign-off |
-| SLVT share | at most 32% of cells | 13.29% (14,991 of 112,778 cells) | run 20, `make check-slvt` |
-| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 20 sign-off |
-| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 20 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 20 sign-off |
-| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 20, `make scan-sim` |
-| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 20, `make views dropin` |
-| Outline goals of the lock | width_um, height_um | cannot be judged: the command measures die_width_um and die_height_um (282 um each) | run 20 sign-off, listed in `signoff/pending` |
-| Whole `make signoff` from an empty build folder | (time and memory recorded) | 3 h 7.5 min; largest process 45.4 GB, machine 44.8 GB of 47 | run 19, commit 15ce9df |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; goals open (the lock's figure names) | run 20, commit 922e13c |
+| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 21 sign-off |
+| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 63.1 ps) | `make latency`, `make check-latency-timing`, run 21 |
+| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 329.9 ps) | same |
+| Cells | about 50,500 planned, 150,000 allowed | 100,048 synthesized, 112,643 placed and routed | run 21 |
+| Setup, 941 ps, SS, 5% OCV | met | met: +6.0 ps at SS, +102.9 ps at TT, +153.6 ps at FF | run 21 sign-off |
+| Hold, every corner | met | met: +21.8 ps at SS, +13.1 ps at TT, +3.0 ps at FF | run 21 sign-off |
+| Slew and capacitance | Liberty's limits | met: worst slew 0.308 ns at SS (0.32 allowed), worst capacitance 21.2 fF (23.04) | run 21 sign-off |
+| Clock pin slew at TT | at most 60 ps | met: 50.6 ps worst of 23,625 (56.9 ps in run 19) | run 21 sign-off |
+| Port register skew | within 47.05 ps of the mean at SS | met: 36.6 ps at SS, 23.4 ps at TT, 16.3 ps at FF (`g_lane[32].u_lane.q_line[26]` at each), 0 of 202 over | run 21 sign-off |
+| Clock tree targets (own check) | specification, section Clock tree | insertion 398.4 / 312.2 / 264.7 ps and flop skew 120.8 / 88.6 / 80.3 ps at SS / TT / FF, met; port spread 36.6 / 23.4 / 16.3 ps against 40, met; clock pin slew 56.5 / 50.6 ps at SS / TT against 75 / 54, met, **50.1 ps at FF on 2 pins** against 50, missed (`u_in.build_tag[2]`) | run 21, `make check-clock-tree` |
+| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 46.1% at floorplan, 50.1% after global routing | run 21 |
+| Routing | M1 to M7, clean | 0 violations, 912,402 um of wire, 1,277,124 vias | run 21 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 21 sign-off |
+| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 21 sign-off |
+| Power | (reported) | 234.6 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 21 sign-off |
+| SLVT share | at most 32% of cells | 13.32% (15,001 of 112,643 cells) | run 21, `make check-slvt` |
+| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 21 sign-off |
+| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 21 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 21 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 21, `make scan-sim` |
+| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 21, `make views dropin` |
+| Outline goals of the lock | width_um, height_um | cannot be judged: the command measures die_width_um and die_height_um (282 um each) | run 21 sign-off, listed in `signoff/pending` |
+| Whole `make signoff` from an empty build folder | (time and memory recorded) | 3 h 48.4 min; largest process 42.8 GB, machine 42.5 GB of 47 (run 19, commit 15ce9df: 3 h 7.5 min, 45.4 GB) | run 21, commit 87e4f36 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; goals open (the lock's figure names) | run 21, commit 87e4f36 |
 
 Figures come from the runs named (`runs/runs.rst`, `runs/signoff.csv`).
 Timing figures rest on the SRAMs' typical-only Liberty views (with a 10%
@@ -90,7 +99,7 @@ is recorded with it.
 | Die area | 79,524 um2 |
 | L area (northeast quarter removed) | 59,643 um2 |
 | Utilization of the L at floorplan | 46.1% (15,959 um2 of cells with scan flops and taps, 11,517 um2 of macros) |
-| Utilization of the L routed | 50.1% (18,348 um2 of cells and taps by the flow's count at global routing, fill left out, run 20) |
+| Utilization of the L routed | 50.1% (18,338 um2 of cells and taps by the flow's count at global routing, fill left out, run 21) |
 
 The last RTL changes before the freeze copy the broadcast registers (lane
 controls, shifter selects, reset, record row select) so that each copy drives
@@ -115,7 +124,7 @@ four-state reset simulation.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make gds` | the clock tree, routing, the routed ECO, fill and GDS, into `build/ldpc_dec/` (about 2.5 hours on 8 threads; detailed routing takes about 95 min and peaks at 42 GB, so never run two at once) |
+| `make gds` | the clock tree, routing, the routed ECO, fill and GDS, into `build/ldpc_dec/` (about 2.7 hours on 8 threads; detailed routing takes 95 to 104 min and peaks at 42 GB, so never run two at once) |
 | `make eco` | the routed timing ECO alone: extraction, threshold swaps for the port registers' clocks, setup, hold and slew, delay cells for hold where no swap reaches (their nets routed again), extracted timing |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/ldpc_dec.toml`, the own checks below and the views |
 | `make views` | the hand-off views into `build/views/` (doc/integration.rst) |
@@ -147,36 +156,42 @@ fails.
 
 ## Open items and known weaknesses
 
-The one open class of run 20 stands in `signoff/pending` with its reason.
+The one open class of run 21 stands in `signoff/pending` with its reason.
 
 - The locked goals name `width_um` and `height_um`, which the sign-off
   command does not measure (it gives `die_width_um` and `die_height_um`, 282
   um each), so `goals` reports an error for them; both stand in
   `signoff/pending` for the lock to be corrected.
-- The own clock tree check misses its port-spread target at TT and FF:
-  `u_in.dm_ready` lies 40.6 ps (TT) and 43.3 ps (FF) after the flops' mean
-  against 40 (the sign-off limit, 47.05 ps, is met). The routed ECO's port
-  clock swaps judge the slow corner alone: they took `dm_ready`'s leaf buffer
-  to SLVT for its 49.6 ps at SS (37.3 after), which left it late at the fast
-  corners. Judging each swap at both corners of the ECO's session is the next
-  step. Earlier attempts at the port spread: chain ends within 60 um (runs
-  17 to 19), moving late port registers up their branch (moved none in runs
-  17 to 19), and these swaps (46.2 to 38.3 ps at SS in run 20).
-- Margins stay thin: setup +4.9 ps at SS (an output path to `scan_out[14]`),
-  hold +3.2 ps at FF, the port registers 3.7 ps inside their limit at FF.
-- The routed ECO can now add hold delay cells where no swap reaches and
-  route their nets, repeating a routing attempt that stops on a pin without
+- The own clock tree check misses its clock pin slew target at FF by 0.1 ps:
+  two pins at 50.1 ps against 50 (`u_in.build_tag[2]` worst; 47.9 ps in
+  run 20; the sign-off limit, 60 ps at TT, is met with 50.6 ps). Their leaf
+  buffer, `clkbuf_4_4_0_u_in.g_quarter[3].quarter_clk`, stands 38 to 54 um
+  from each of its seven registers (`build_tag[2]` at the south edge), so
+  the leaf split, which needs registers near the buffer as well, leaves it
+  alone. Placing
+  such a leaf buffer at the centre of its registers at the tree stage is
+  the next step.
+- The port spread, missed at TT and FF in run 20 (40.6 and 43.3 ps on
+  `u_in.dm_ready`), is met at every corner in run 21 (36.6 / 23.4 / 16.3
+  ps): `dm_ready`'s leaf hung on a 104 um wire from its driver, and now has
+  a driver of its own beside the node above (`runs/clock_tree.rst`).
+- Margins stay thin: setup +6.0 ps at SS (`u_out.send_part[1]` to
+  `u_out.do_data[13]`), hold +3.0 ps at FF, worst slew 0.308 ns against
+  0.32 at SS. Global routing of run 21 ended at -26.2 ps of setup (run 20:
+  -11.4), and the routed ECO's threshold swaps closed -29.4 ps.
+- The routed ECO can add hold delay cells where no swap reaches and route
+  their nets, repeating a routing attempt that stops on a pin without
   access point (DRT-1231) with that pin's net routed again, as the sign-off
-  command's notes on closing advise. This routing has not been shown to
-  pass: run 20 needed no delay cell, and the trial on run 15's database (two
-  cells) was stopped in its first routing iteration to keep memory for
-  run 19's sign-off steps (`runs/routing.rst`).
-- Detailed routing runs on 8 threads (42.0 GB at its peak, 95 min) since
-  run 20; on 12 it took 44.3 GB and 69 min (run 19). The saving in memory is
+  command's notes on closing advise. Run 21 needed no delay cell. On run
+  15's database (two cells) the retry mended the pin that had stopped the
+  first attempt, but the router then worked over the whole die at 43 GB,
+  more than 20 minutes an iteration, with 417 and 413 violations after its
+  first two iterations, and stopped on another pin; the trial was ended to
+  free the memory for run 21 (`runs/routing.rst`). The delay-cell path is a
+  fallback that has not been shown to finish.
+- Detailed routing runs on 8 threads (41.8 GB at its peak, 104 min in run
+  21); on 12 it took 44.3 GB and 69 min (run 19). The saving in memory is
   small, and nothing of size may run beside it either way.
-- The hold-swap pass of the ECO mended run 20's routed hold misses (-2.5 to
-  +3.2 ps at FF with 20 cells slowed); the leaf split and the swaps moved
-  setup from +6.7 ps (run 19) to +4.9 ps at SS.
 - Static IR drop (0.746% and 0.759%) is met. Note that the sign-off command
   adds the specification's macro figures for IR to the macros' own Liberty
   power (5.7 mW for each bank macro), so the bank macros count 6.9 mW each
