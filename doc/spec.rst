@@ -453,8 +453,16 @@ nearer the far group's centre than the buffer get a copy of the buffer at
 that centre, fed from the same input, so they keep their number of stages
 and the wire to them stays short. The wire, not the buffer, sets the slew at
 such a far group (56.9 ps at TT on seven bank write registers 33 um from
-their leaf buffer in run 18). A flop more than 60 um from its leaf buffer
-gets a ``BUFx4`` beside it.
+their leaf buffer in run 18). The tree builder's dummy loads stay with the
+buffer and do not count as registers. A leaf whose registers all lie nearer
+their own centre than the buffer moves to that centre, with its dummy loads,
+so the long wire feeds one buffer input instead of the clock pins (in run 21
+a leaf of the input staging stood 38 to 54 um from each of its seven
+registers, and one of them had 50.1 ps of clock pin slew at FF). The
+leaves are split once more after the final legalization, which can move a
+leaf buffer from its cluster's centre (12 um for a leaf of bank write
+registers on run 21's placement, which left seven of them 35 to 41 um away).
+A flop more than 60 um from its leaf buffer gets a ``BUFx4`` beside it.
 
 The tree builder balances the macros, the register tree and single gates
 against the latest gated leaves with chains of ``BUFx24`` delay buffers, so

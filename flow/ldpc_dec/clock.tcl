@@ -153,6 +153,17 @@ set_dont_use $dont_use
 
 # Legalize
 detailed_placement
+
+# Split the leaves again where legalization moved their buffers
+# The tree builder leaves its buffers at their clusters' centres, which need
+# not be legal. On run 21's placement, legalization moved
+# clkbuf_leaf_38_clk_regs 12 um west, away from seven bank write registers,
+# which then lay 35 to 41 um from it and had up to 57 ps of clock pin slew
+# at FF with global-route parasitics. Copies made here are legalized in a
+# second pass, which moves little else.
+if {[split_far_leaves 30.0 2 clock_resplit]} {
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

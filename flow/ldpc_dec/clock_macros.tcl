@@ -342,10 +342,20 @@ proc redrive_far_leaves {pins late_limit reach} {
 # a copy of the buffer at that centre, fed from the leaf buffer's own input,
 # so they keep the same number of stages. Smaller clusters throughout moved
 # the slew to other leaves instead (runs/clock_tree.rst).
-proc split_far_leaves {radius min_group} {
+# The tree builder's dummy loads (cells whose outputs drive nothing) are not
+# registers: they stay with the leaf buffer. A leaf whose registers all lie
+# nearer their own centre than the buffer moves, with its dummy loads, to
+# that centre: in run 21 clkbuf_4_4_0 of the input unit's quarter-3 clock
+# stood 38 to 54 um from each of its seven registers, beside its dummy load,
+# and u_in.build_tag[2] had the worst clock pin slew after routing, 50.1 ps
+# at FF against the own 50. Such a leaf was left as it was, since it held a
+# dummy load and no register near the buffer. Moved, the long wire feeds one
+# buffer input instead of seven clock pins.
+proc split_far_leaves {radius min_group {prefix clock_split}} {
     set block [ord::get_db_block]
     set split 0
     set moved 0
+    set relocated 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match BUF* [$master getName]]} continue
@@ -357,11 +367,23 @@ proc split_far_leaves {radius min_group} {
         lassign [$inst getLocation] buffer_x buffer_y
         set sinks {}
         set far {}
+        set dummies {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-                set sinks {}
-                break
+            set load [$iterm getInst]
+            if {![string match *DF* [[$load getMaster] getName]]} {
+                set driven 0
+                foreach other [$load getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        set driven 1
+                    }
+                }
+                if {$driven} {
+                    set sinks {}
+                    break
+                }
+                lappend dummies $load
+                continue
             }
             lassign [[$iterm getInst] getLocation] x y
             lappend sinks [list $iterm $x $y]
@@ -389,9 +411,20 @@ proc split_far_leaves {radius min_group} {
                 }
             }
         }
-        if {[llength $far] < $min_group || [llength $far] == [llength $sinks]} continue
-        set copy [odb::dbInst_create $block $master clock_split_buffer_$split]
-        set copy_net [odb::dbNet_create $block clock_split_net_$split]
+        if {[llength $far] < $min_group} continue
+        if {[llength $far] == [llength $sinks]} {
+            foreach dummy $dummies {
+                lassign [$dummy getLocation] x y
+                $dummy setLocation [expr {$x - $buffer_x + $centre_x}] [expr {$y - $buffer_y + $centre_y}]
+            }
+            $inst setLocation $centre_x $centre_y
+            puts [format "moved %s to the centre of its %d registers, %.1f um away" [$inst getName] \
+                [llength $sinks] [expr {(abs($centre_x - $buffer_x) + abs($centre_y - $buffer_y)) / 1000.0}]]
+            incr relocated
+            continue
+        }
+        set copy [odb::dbInst_create $block $master ${prefix}_buffer_$split]
+        set copy_net [odb::dbNet_create $block ${prefix}_net_$split]
         $copy_net setSigType CLOCK
         $copy setLocation $centre_x $centre_y
         $copy setPlacementStatus PLACED
@@ -402,10 +435,11 @@ proc split_far_leaves {radius min_group} {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        puts [format "split %s: %d of %d registers to clock_split_buffer_%d" [$net getName] \
-            [llength $far] [llength $sinks] $split]
+        puts [format "split %s: %d of %d registers to %s_buffer_%d" [$net getName] \
+            [llength $far] [llength $sinks] $prefix $split]
         incr split
         incr moved [llength $far]
     }
-    puts "split $split clock leaves, $moved registers moved to the copies"
+    puts "split $split clock leaves, $moved registers moved to the copies; moved $relocated leaf buffers to their registers' centre"
+    return [expr {$split + $relocated}]
 }
