@@ -50,3 +50,51 @@ left in run 8 start at ``do_ready``, whose input budget leaves the output unit
 
 The bench, the unit benches and the four-state simulation pass on the changed
 RTL. The copies add 117 registers.
+
+Output unit part select (trials after freeze, not taken)
+--------------------------------------------------------
+
+After run 21's routed ECO the worst setup path at SS ran from the output
+unit's binary part select ``send_part`` to ``do_data``, through eight
+buffers in series to the select's 1,728 multiplexer inputs::
+
+    output     output            6.0  u_out.do_data[13]_reg/D <- u_out.send_part[1]_reg/QN
+
+Before the repair at global route the same family reached -75.2 ps. The
+change tried here holds the select one-hot in nine copies, one for each
+column (``g_copy_part``, 54 registers), each reset and rotated as
+``send_part`` is counted, so that each copy drives the select inputs of
+its own column only. A reading of the change against the requirements and
+the interface found no fault. An induction proof (SymbiYosys) showed that
+every copy equals ``1 << send_part`` in every cycle after reset and failed
+on a copy with a wrong reset value, and at a depth of 12 steps on a wrong
+rotation as well. The unit bench, the four-state simulation and the sign-off
+command's bench, coverage and mutants (the same three survivors as on the
+frozen RTL) passed on the changed RTL.
+
+Taken through the flow from synthesis on run 21's scripts, the change took
+the select family off the top of the list at global route, but it ran into
+three problems:
+
+- The global router stopped in the setup repair's first iteration, on two
+  placements (with and without the second leaf split of run 22)::
+
+      [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (325, 146) usage=65535 limit=3400
+
+  The usage wraps below zero in the incremental routing that the design
+  and setup repairs share. Routing the design repair's buffers first and
+  giving the setup repair an incremental session of its own avoided it.
+- ``do_ready`` now enables 54 more registers, and its paths to the copies
+  became the worst: -17.0 ps at global route (10 endpoints, TNS -79 ps),
+  against -7.6 ps for the frozen RTL with the same tree stage, with three
+  slew violations left and hold at +4.7 ps.
+- The copies count as port registers, 256 against 202, and 104 of them lay
+  more than 20 ps after the flops' mean. The tree stage moved 17 of them up
+  to ``clknet_3_5_0_clk_regs``, a branch net that drives 20 leaf buffers,
+  and left 31 clock pins there 25 to 44 um from it with up to 157 ps of
+  slew at FF and 164 ps at SS. The move judges arrival only, not the load
+  that it adds to a branch.
+
+Each of these needs its own fix and a whole run, so the frozen RTL stays,
+and run 22 builds the tree change alone. The change and its proof are not
+in the repository.

@@ -403,3 +403,47 @@ run 20), ``u_in.build_tag[2]`` the worst, on the leaf
 54 um from each of its seven registers. The leaf split leaves such a leaf
 alone, since all its registers are far; the buffer belongs at their centre,
 which the tree stage does not yet do for a leaf of the builder's.
+
+Run 22: leaf buffers far from all their registers
+-------------------------------------------------
+
+Run 21's own clock tree check missed only the clock pin slew at FF, 50.1 ps
+against 50 on ``u_in.build_tag[2]``. Its leaf buffer
+``clkbuf_4_4_0_u_in.g_quarter[3].quarter_clk`` stood at (96.3, 50.5) um
+beside the tree builder's dummy load ``clkload244``, and its seven
+registers lay 38 to 54 um south of it. The leaf split skipped the leaf for
+two reasons: a leaf with a dummy load was not judged at all, and a leaf
+whose registers are all far has no near group to keep. On run 21's global
+route database the check's estimate gave 51.4 ps at FF on five pins of
+that leaf.
+
+The tree stage now leaves the dummy loads with the buffer, and a leaf whose
+registers all lie nearer their own centre than the buffer moves to that
+centre with its dummy loads. A first trial on run 21's placement (tree
+stage and global routing) moved nine leaf buffers and split 26 leaves,
+which put ``build_tag`` under 45 ps. The worst pin then moved to
+``g_bank[5].u_bank.u_ram_hi.wdata[16]``, 57.1 ps at FF, seven bank write
+registers 35 to 41 um from ``clkbuf_leaf_38_clk_regs``. That leaf was the
+same in run 21. The tree builder had placed its buffer at (174.3, 131.0) um,
+27 um from the far group, and the stage's final legalization moved it to
+(162.6, 131.0) um, after the split had run. The leaves are now split a
+second time after that legalization, and the copies are legalized in one
+more pass. The second trial split 12 more leaves there (82 registers).
+
+Figures with global-route parasitics, from the own check on each stage
+database and the stage's log (setup at SS):
+
+==============================  ==========  ==========  ===========  ==================
+Tree stage                      Slew FF     Slew TT     Port SS      Setup, TNS
+==============================  ==========  ==========  ===========  ==================
+run 21                          51.4 ps     51.6 ps     52.7 ps      -26.2 ps, -544
+far leaves moved                57.1 ps     57.9 ps     49.5 ps      -13.4 ps, -196
+far leaves moved, split again   49.2 ps     49.6 ps     51.5 ps      -7.6 ps, -82
+==============================  ==========  ==========  ===========  ==================
+
+The port spread at SS, 52.7 ps on run 21's global route database, was
+36.6 ps after run 21's routed ECO, whose port clock swaps bring the late
+port registers in. The flop skew at SS with global-route parasitics was
+128.9 ps in run 21 and 131.8 ps in the last trial, against the own 130;
+it was 120.8 ps after routing in run 21. Commit 464c8d5 carries the last
+trial's tree stage, and run 22 builds it from an empty folder.
