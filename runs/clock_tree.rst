@@ -447,3 +447,21 @@ port registers in. The flop skew at SS with global-route parasitics was
 128.9 ps in run 21 and 131.8 ps in the last trial, against the own 130;
 it was 120.8 ps after routing in run 21. Commit 464c8d5 carries the last
 trial's tree stage, and run 22 builds it from an empty folder.
+
+Routed in run 22 (``signoff.rst``), every own clock tree target was met at
+every corner:
+
+==================  ========================  ========================
+Own check           Run 22 (SS / TT / FF)     Run 21 (SS / TT / FF)
+==================  ========================  ========================
+Clock pin slew      49.1 / 42.9 / 41.1 ps     56.5 / 50.6 / 50.1 ps
+Insertion           398.1 / 312.0 / 264.4 ps  398.4 / 312.2 / 264.7 ps
+Flop skew           114.7 / 91.1 / 82.8 ps    120.8 / 88.6 / 80.3 ps
+Port spread         34.5 / 23.4 / 17.6 ps     36.6 / 23.4 / 16.3 ps
+==================  ========================  ========================
+
+The tree has 2,062 buffers and inverters against run 21's 2,044. The
+worst clock pin is now ``g_lane[17].u_lane.shadow[14]`` at SS and TT and
+``u_in.build_data[442]`` at FF. No leaf buffer of the final database
+stands more than 30 um from all of its registers (run 21 had three, 34 to
+54 um away).

@@ -8,7 +8,7 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, runs 20 and 21 on 8 throughout. Run 15 is the clean-checkout run of
+to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, runs 20 to 22 on 8 throughout. Run 15 is the clean-checkout run of
 ``make signoff`` on commit 003ffa0. Run 17 is ``make route`` and then ``make
 signoff`` in a clean checkout of commit 876fa7e with an empty build folder.
 Run 18 is the same for commit 2285716, which changes only the global-route
@@ -22,7 +22,10 @@ the split clock leaves, 8 routing threads and the ECO's port clock swaps
 those commits leave unchanged (``routing.rst``). Run 21 is one whole ``make signoff`` of
 commit 87e4f36 (a driver of its own for the far leaf of ``u_in.dm_ready``
 and port clock swaps judged at both corners) in a clean checkout with no
-build folder (``signoff.rst``).
+build folder (``signoff.rst``). Run 22 is the same for commit 464c8d5, which
+moves leaf buffers that stand far from all their registers and splits the
+leaves again after legalization (``clock_tree.rst``); its first five stage
+databases equal run 21's byte for byte.
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -70,6 +73,11 @@ stand-in    global placement           (a)       (a)          open              
 21          routed, flow's extraction  -29.4     -466         -5.5   0         0    18,338 um2, 50.1%
 21          after ECO, ECO's estimate  +6.0      0            +3.0   0         0    18,338 um2, 50.1%
 21          after ECO, sign-off        +6.0      0            +3.0   0         0    18,338 um2, 50.1%
+22          clock tree                 -50.3     -59          -37.2                 17,961 um2, 49.4%
+22          global routing             -7.6      -82          +6.1   0              18,349 um2, 50.1%
+22          routed, flow's extraction  -28.7     -284         -11.3  0         0    18,349 um2, 50.1%
+22          after ECO, ECO's estimate  +5.2      0            +3.1   0         0    18,349 um2, 50.1%
+22          after ECO, sign-off        +5.2      0            +3.1   0         0    18,349 um2, 50.1%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -96,10 +104,10 @@ Records
 - ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
   run 14's grid.
 
-The last rows of runs 17 to 21 give the sign-off command's figures after
-the routed ECO (SIGNOFF OPEN on runs 18 to 21, ``signoff.rst``), and
+The last rows of runs 17 to 22 give the sign-off command's figures after
+the routed ECO (SIGNOFF OPEN on runs 18 to 22, ``signoff.rst``), and
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run 21.
+run 22.
 Run 15's last row gives the sign-off command's figures after the routed ECO's
 19 threshold swaps; ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote in that run. Run 16 is a trial of the short-branch hold

@@ -269,4 +269,80 @@ target at SS and TT and the insertion, skew and port targets at FF (port
 spread 36.6 / 23.4 / 16.3 ps against 40; ``ldpc_dec_clock_tree.txt``), and
 failed at FF on the clock pin slew: two pins at 50.1 ps against 50
 (``u_in.build_tag[2]``, 47.9 ps in run 20), on a leaf whose buffer stands
-38 to 54 um from each of its seven registers. 16.0 minLINE
+38 to 54 um from each of its seven registers. The views (24) and the drop-in, with its
+refusal of an obstructed notch, passed.
+
+Run 22: the whole ``make signoff`` of commit 464c8d5
+----------------------------------------------------
+
+Run 22 is commit 464c8d5 (leaf buffers far from all their registers moved
+to their centre, the leaves split again after legalization), made as run 21
+was: a clean checkout with no ``build/``, one ``make signoff`` with
+``SIGNOFF_ARGS=--record`` under ``/usr/bin/time -v``, the machine's used
+memory sampled every 15 s. Its synthesis, floorplan, grid and placement
+databases equal run 21's byte for byte, and its tree and global-route
+databases equal those of the trial on run 21's placement
+(``clock_tree.rst``).
+
+====================  ============  ===================================
+Step                  Time          Note
+====================  ============  ===================================
+synthesis to          16 min        tree 398 s
+clock tree
+global route          20 min        1,214 s
+detailed route        102 min       6,130 s on 8 threads, peak 42.0 GB
+                                    (router log), 0 violations after
+                                    its stubborn-tiles iteration
+ECO, fill, GDS        13 min        extraction 62 s, choice 220 s, swaps
+                                    12 s, timing 168 s, fill 325 s,
+                                    stream 19 s
+sign-off command      39 min
+own checks            33.5 min      scan shift 6.2 min, clock tree 7.2
+                                    min, views 15.5 min
+whole                 3 h 44.3 min  exit 2 (SIGNOFF OPEN)
+====================  ============  ===================================
+
+The largest process took 43.0 GB (maximum resident set, ``/usr/bin/time``),
+and the machine's used memory peaked at 42.7 GB of 47. The routed database
+missed setup by 28.7 ps at SS (31 endpoints) and hold by 11.3 ps at FF
+(13 endpoints) on the flow's extraction. The ECO closed both with threshold
+swaps alone, 53 written (the port clock round swapped 5 clock buffers, the
+setup round 16 cells and the hold rounds 33), and no delay cell.
+
+::
+
+    SIGNOFF OPEN ldpc_dec (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+==============  ========================================  ========================================
+Class           Run 22                                    Run 21
+==============  ========================================  ========================================
+Setup           +5.2 / +107.7 / +159.2 ps (SS / TT / FF)  +6.0 / +102.9 / +153.6 ps
+Hold            +21.2 / +13.3 / +3.1 ps                   +21.8 / +13.1 / +3.0 ps
+Electrical      slew 0.290 ns at SS, 19.2 fF              0.308 ns, 21.2 fF
+Clock pin slew  42.9 ps at TT (limit 60)                  50.6 ps
+Port registers  34.5 / 23.4 / 17.6 ps (limit 47.05)       36.6 / 23.4 / 16.3 ps
+IR drop         0.746% on VSS, 0.759% on VDD              the same
+Power           234.8 mW at TT on the workload            234.6 mW
+Routing         0 violations, 912,014 um, 1,273,915 vias  912,402 um, 1,277,124 vias
+DRC, LVS        pass                                      pass
+Goals           open (``width_um``, ``height_um``)        the same
+==============  ========================================  ========================================
+
+The worst setup path is still ``u_out.send_part[1]`` to
+``u_out.do_data[13]`` (+5.2 ps), the worst output path
+``g_lane[9].u_lane.record[5]`` to ``scan_out[14]`` (+8.3 ps), and the
+worst hold path ``g_bank[5].u_bank.wr_en_q`` to the write enable of its
+macro at FF (+3.1 ps). ``g_lane[37].u_lane.q_line[8]`` leads the port
+registers at every corner.
+
+Own checks on the same database all passed: ``make scan-sim``,
+``make xcheck``, ``make latency`` (R = 5, W = 4),
+``make check-latency-timing`` (R = 5, W = 4 routed, worst stage slack
+62.0 ps), ``make check-slvt`` (13.31%), ``make check-clock-tree`` at every
+corner, ``make check-floorplan``, the views (24) and the drop-in with its
+refusal of an obstructed notch. The clock tree met every own target: clock
+pin slew 49.1 / 42.9 / 41.1 ps at SS / TT / FF against 75 / 54 / 50 (run
+21: 56.5 / 50.6 / 50.1), insertion 398.1 / 312.0 / 264.4 ps, flop skew
+114.7 / 91.1 / 82.8 ps and port spread 34.5 / 23.4 / 17.6 ps
+(``ldpc_dec_clock_tree.txt``). ``make signoff`` still exits 2, because the
+sign-off command's verdict is OPEN.

@@ -9,16 +9,15 @@ lanes and 23 SRAM macros. It is a flat ASAP7 block clocked at 1.0625 GHz
 
 ![Routed ldpc_dec](runs/ldpc_dec_routed.png)
 
-The current layout is run 21, one whole `make signoff` of commit 87e4f36
+The current layout is run 22, one whole `make signoff` of commit 464c8d5
 on the frozen RTL in a clean checkout with no build folder. The block is
 **not signed off**: the sign-off command gives **SIGNOFF OPEN** (27 checks
 pass; open: goals). Every timing, electrical, clock, IR, routing, DRC and
 LVS check passes. The one open class is the outline goals `width_um` and
 `height_um` of the locked limits, which the command does not measure (it
 gives `die_width_um` and `die_height_um`, 282 um each), so they stand in
-`signoff/pending` until the lock is corrected. The project's own clock tree
-check misses one of its own, tighter targets: two clock pins at FF have
-50.1 ps of slew against the own 50 ps (see the table).
+`signoff/pending` until the lock is corrected. Every own check of
+`make signoff` passes on run 22, the clock tree check at every corner.
 
 How the runs were made:
 
@@ -47,41 +46,49 @@ How the runs were made:
   42.8 GB, the machine's used memory at 42.5 GB of 47. Detailed
   routing took 104 min, the ECO, fill and GDS 12 min, the sign-off command
   38 min and the own checks and views 34.5 min.
+- Run 22 is one whole `make signoff` of commit 464c8d5 (run 21's flow with
+  leaf buffers that stand far from all their registers moved to their
+  centre, and the leaves split again after the tree stage's legalization)
+  in a clean checkout with no build folder: 3 h 44.3 min; the largest
+  process (detailed routing on 8 threads) at 43.0 GB, the machine's used
+  memory at 42.7 GB of 47. Its first five stage databases equal run 21's
+  byte for byte. Detailed routing took 102 min, the ECO, fill and GDS 13
+  min, the sign-off command 39 min and the own checks and views 33.5 min.
 
-`make signoff` fails on runs 19 to 21 (make exits 2): SIGNOFF OPEN, and the
-own clock tree check.
+`make signoff` fails on runs 19 to 22 (make exits 2): on SIGNOFF OPEN, and
+on runs 19 to 21 also on the own clock tree check.
 
 ## Targets and results
 
-Sign-off figures are run 21's (`signoff run --record`, commit 87e4f36,
+Sign-off figures are run 22's (`signoff run --record`, commit 464c8d5,
 `runs/signoff.csv`), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 21 sign-off |
-| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 63.1 ps) | `make latency`, `make check-latency-timing`, run 21 |
-| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 329.9 ps) | same |
-| Cells | about 50,500 planned, 150,000 allowed | 100,048 synthesized, 112,643 placed and routed | run 21 |
-| Setup, 941 ps, SS, 5% OCV | met | met: +6.0 ps at SS, +102.9 ps at TT, +153.6 ps at FF | run 21 sign-off |
-| Hold, every corner | met | met: +21.8 ps at SS, +13.1 ps at TT, +3.0 ps at FF | run 21 sign-off |
-| Slew and capacitance | Liberty's limits | met: worst slew 0.308 ns at SS (0.32 allowed), worst capacitance 21.2 fF (23.04) | run 21 sign-off |
-| Clock pin slew at TT | at most 60 ps | met: 50.6 ps worst of 23,625 (56.9 ps in run 19) | run 21 sign-off |
-| Port register skew | within 47.05 ps of the mean at SS | met: 36.6 ps at SS, 23.4 ps at TT, 16.3 ps at FF (`g_lane[32].u_lane.q_line[26]` at each), 0 of 202 over | run 21 sign-off |
-| Clock tree targets (own check) | specification, section Clock tree | insertion 398.4 / 312.2 / 264.7 ps and flop skew 120.8 / 88.6 / 80.3 ps at SS / TT / FF, met; port spread 36.6 / 23.4 / 16.3 ps against 40, met; clock pin slew 56.5 / 50.6 ps at SS / TT against 75 / 54, met, **50.1 ps at FF on 2 pins** against 50, missed (`u_in.build_tag[2]`) | run 21, `make check-clock-tree` |
-| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 46.1% at floorplan, 50.1% after global routing | run 21 |
-| Routing | M1 to M7, clean | 0 violations, 912,402 um of wire, 1,277,124 vias | run 21 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 21 sign-off |
-| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 21 sign-off |
-| Power | (reported) | 234.6 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 21 sign-off |
-| SLVT share | at most 32% of cells | 13.32% (15,001 of 112,643 cells) | run 21, `make check-slvt` |
-| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 21 sign-off |
-| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 21 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 21 sign-off |
-| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 21, `make scan-sim` |
-| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 21, `make views dropin` |
-| Outline goals of the lock | width_um, height_um | cannot be judged: the command measures die_width_um and die_height_um (282 um each) | run 21 sign-off, listed in `signoff/pending` |
-| Whole `make signoff` from an empty build folder | (time and memory recorded) | 3 h 48.4 min; largest process 42.8 GB, machine 42.5 GB of 47 (run 19, commit 15ce9df: 3 h 7.5 min, 45.4 GB) | run 21, commit 87e4f36 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; goals open (the lock's figure names) | run 21, commit 87e4f36 |
+| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 22 sign-off |
+| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 62.0 ps) | `make latency`, `make check-latency-timing`, run 22 |
+| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 328.9 ps) | same |
+| Cells | about 50,500 planned, 150,000 allowed | 100,048 synthesized, 112,661 placed and routed | run 22 |
+| Setup, 941 ps, SS, 5% OCV | met | met: +5.2 ps at SS, +107.7 ps at TT, +159.2 ps at FF | run 22 sign-off |
+| Hold, every corner | met | met: +21.2 ps at SS, +13.3 ps at TT, +3.1 ps at FF | run 22 sign-off |
+| Slew and capacitance | Liberty's limits | met: worst slew 0.290 ns at SS (0.32 allowed), worst capacitance 19.2 fF (23.04) | run 22 sign-off |
+| Clock pin slew at TT | at most 60 ps | met: 42.9 ps worst of 23,625 (50.6 ps in run 21) | run 22 sign-off |
+| Port register skew | within 47.05 ps of the mean at SS | met: 34.5 ps at SS, 23.4 ps at TT, 17.6 ps at FF (`g_lane[37].u_lane.q_line[8]` at each), 0 of 202 over | run 22 sign-off |
+| Clock tree targets (own check) | specification, section Clock tree | met at every corner: clock pin slew 49.1 / 42.9 / 41.1 ps at SS / TT / FF against 75 / 54 / 50 (run 21: 50.1 ps at FF, missed); insertion 398.1 / 312.0 / 264.4 ps; flop skew 114.7 / 91.1 / 82.8 ps; port spread 34.5 / 23.4 / 17.6 ps against 40 | run 22, `make check-clock-tree` |
+| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 46.1% at floorplan, 50.1% after global routing | run 22 |
+| Routing | M1 to M7, clean | 0 violations, 912,014 um of wire, 1,273,915 vias | run 22 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 22 sign-off |
+| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 22 sign-off |
+| Power | (reported) | 234.8 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 22 sign-off |
+| SLVT share | at most 32% of cells | 13.31% (14,994 of 112,661 cells) | run 22, `make check-slvt` |
+| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 22 sign-off |
+| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 22 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 22 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 22, `make scan-sim` |
+| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 22, `make views dropin` |
+| Outline goals of the lock | width_um, height_um | cannot be judged: the command measures die_width_um and die_height_um (282 um each) | run 22 sign-off, listed in `signoff/pending` |
+| Whole `make signoff` from an empty build folder | (time and memory recorded) | 3 h 44.3 min; largest process 43.0 GB, machine 42.7 GB of 47 (run 21, commit 87e4f36: 3 h 48.4 min, 42.8 GB) | run 22, commit 464c8d5 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass; goals open (the lock's figure names) | run 22, commit 464c8d5 |
 
 Figures come from the runs named (`runs/runs.rst`, `runs/signoff.csv`).
 Timing figures rest on the SRAMs' typical-only Liberty views (with a 10%
@@ -99,7 +106,7 @@ is recorded with it.
 | Die area | 79,524 um2 |
 | L area (northeast quarter removed) | 59,643 um2 |
 | Utilization of the L at floorplan | 46.1% (15,959 um2 of cells with scan flops and taps, 11,517 um2 of macros) |
-| Utilization of the L routed | 50.1% (18,338 um2 of cells and taps by the flow's count at global routing, fill left out, run 21) |
+| Utilization of the L routed | 50.1% (18,349 um2 of cells and taps by the flow's count at global routing, fill left out, run 22) |
 
 The last RTL changes before the freeze copy the broadcast registers (lane
 controls, shifter selects, reset, record row select) so that each copy drives
@@ -156,41 +163,39 @@ fails.
 
 ## Open items and known weaknesses
 
-The one open class of run 21 stands in `signoff/pending` with its reason.
+The one open class of run 22 stands in `signoff/pending` with its reason.
 
 - The locked goals name `width_um` and `height_um`, which the sign-off
   command does not measure (it gives `die_width_um` and `die_height_um`, 282
   um each), so `goals` reports an error for them; both stand in
   `signoff/pending` for the lock to be corrected.
-- The own clock tree check misses its clock pin slew target at FF by 0.1 ps:
-  two pins at 50.1 ps against 50 (`u_in.build_tag[2]` worst; 47.9 ps in
-  run 20; the sign-off limit, 60 ps at TT, is met with 50.6 ps). Their leaf
-  buffer, `clkbuf_4_4_0_u_in.g_quarter[3].quarter_clk`, stands 38 to 54 um
-  from each of its seven registers (`build_tag[2]` at the south edge), so
-  the leaf split, which needs registers near the buffer as well, leaves it
-  alone. Placing
-  such a leaf buffer at the centre of its registers at the tree stage is
-  the next step.
-- The port spread, missed at TT and FF in run 20 (40.6 and 43.3 ps on
-  `u_in.dm_ready`), is met at every corner in run 21 (36.6 / 23.4 / 16.3
-  ps): `dm_ready`'s leaf hung on a 104 um wire from its driver, and now has
-  a driver of its own beside the node above (`runs/clock_tree.rst`).
-- Margins stay thin: setup +6.0 ps at SS (`u_out.send_part[1]` to
-  `u_out.do_data[13]`), hold +3.0 ps at FF, worst slew 0.308 ns against
-  0.32 at SS. Global routing of run 21 ended at -26.2 ps of setup (run 20:
-  -11.4), and the routed ECO's threshold swaps closed -29.4 ps.
+- The own clock tree check, which missed its clock pin slew target at FF
+  in run 21 (50.1 ps against 50 on a leaf whose buffer stood 38 to 54 um
+  from all seven of its registers), passes at every corner in run 22 (41.1
+  ps at FF). Such a leaf buffer now moves to its registers' centre, and the
+  leaves are split again after the tree stage's legalization, which had
+  moved another leaf buffer 12 um from a group of bank write registers
+  (`runs/clock_tree.rst`).
+- Margins stay thin: setup +5.2 ps at SS (`u_out.send_part[1]` to
+  `u_out.do_data[13]`), hold +3.1 ps at FF, worst slew 0.290 ns against
+  0.32 at SS. Global routing of run 22 ended at -7.6 ps of setup (run 21:
+  -26.2), routing took it to -28.7 ps on the flow's extraction, and the
+  routed ECO's threshold swaps closed it. The paths left within 7 ps of the
+  period after the ECO start at five different registers (output part
+  select, a lane record control, record row select, controller phase and
+  the store's data quarter), so no single change moves the worst slack far.
 - The routed ECO can add hold delay cells where no swap reaches and route
   their nets, repeating a routing attempt that stops on a pin without
   access point (DRT-1231) with that pin's net routed again, as the sign-off
-  command's notes on closing advise. Run 21 needed no delay cell. On run
+  command's notes on closing advise. Runs 21 and 22 needed no delay cell. On run
   15's database (two cells) the retry mended the pin that had stopped the
   first attempt, but the router then worked over the whole die at 43 GB,
   more than 20 minutes an iteration, with 417 and 413 violations after its
   first two iterations, and stopped on another pin; the trial was ended to
   free the memory for run 21 (`runs/routing.rst`). The delay-cell path is a
   fallback that has not been shown to finish.
-- Detailed routing runs on 8 threads (41.8 GB at its peak, 104 min in run
-  21); on 12 it took 44.3 GB and 69 min (run 19). The saving in memory is
+- Detailed routing runs on 8 threads (42.0 GB at its peak, 102 min in run
+  22); on 12 it took 44.3 GB and 69 min (run 19). The saving in memory is
   small, and nothing of size may run beside it either way.
 - Static IR drop (0.746% and 0.759%) is met. Note that the sign-off command
   adds the specification's macro figures for IR to the macros' own Liberty
@@ -198,7 +203,19 @@ The one open class of run 21 stands in `signoff/pending` with its reason.
   and 140 mW in all; the grid was sized for that.
 - The finer clock gating and the registered `upd_last` copies that the clock
   and timing reports ask for are RTL changes after freeze and need their own
-  review, bench, mutant and equivalence runs. They have not been made.
+  review, bench, mutant and equivalence runs. They have not been made. A
+  one-hot copy of the output unit's part select for each column was made,
+  proved equal to the binary select and passed the benches, mutants and
+  coverage, but was not taken: on its placement the global router stopped
+  in the setup repair (GRT-0229, an edge usage that wrapped below zero),
+  `do_ready`'s paths to the 54 new registers became the worst at global
+  route (-17.0 ps against -7.6 ps), and the tree stage moved 17 of the new
+  port registers onto a branch net, leaving 31 clock pins at up to 164 ps
+  of slew (`runs/broadcast_copies.rst`).
+- The tree stage moves a late port register's clock pin up its buffer chain
+  by arrival alone. On the frozen RTL it moves none, but with more port
+  registers it hung them on a branch net that drives 20 leaf buffers (see
+  the item above); a move should also be held to the slew at the pin.
 - An edge to a retired position carries `Q = P`, which holds the check's own
   last message. The model measures a frame error rate of 0.115 against 0.070
   for the exact message at 4.0 dB (review item S2, open).
