@@ -462,7 +462,10 @@ registers, and one of them had 50.1 ps of clock pin slew at FF). The
 leaves are split once more after the final legalization, which can move a
 leaf buffer from its cluster's centre (12 um for a leaf of bank write
 registers on run 21's placement, which left seven of them 35 to 41 um away).
-A flop more than 60 um from its leaf buffer gets a ``BUFx4`` beside it.
+A flop more than 60 um from its leaf buffer gets a ``BUFx4`` beside it, and
+so does a flop that the tree builder hung straight on a branch net (on the
+placement of run 23, ``u_ctrl.lane_offset[23]`` sat 54.5 um from a
+``BUFx24`` that drove 11 leaf buffers, at 67 ps of slew at TT).
 
 The tree builder balances the macros, the register tree and single gates
 against the latest gated leaves with chains of ``BUFx24`` delay buffers, so
@@ -484,6 +487,10 @@ clock leaf between them; the longer scan wire costs nothing at the shift
 clock's 10 ns. A port register still more than 20 ps after the mean then
 moves its clock pin alone up its leaf's buffer chain, to the node within
 40 um whose arrival comes nearest the mean, and back if that is no nearer.
+The moves onto a net also go back if any sink of that net is then over
+60 ps of slew at SS (placement estimate): on the placement of run 23, 16 of
+them went onto two ``BUFx24`` branch nets, 11 to 55 um from their drivers,
+and left clock pins at up to 137 ps at SS at global route.
 A port register that is still late after that, having no node within reach
 of its leaf buffer, has the leaf buffer's input moved up in the same way,
 with all the leaf's registers: the leaf of ``u_in.dm_ready`` and

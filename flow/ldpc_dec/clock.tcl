@@ -88,21 +88,33 @@ estimate_parasitics -placement
 split_far_leaves 30.0 2
 estimate_parasitics -placement
 
-# Buffer the clock pins far from their leaf buffer
+# Buffer the clock pins far from their leaf buffer or on a branch
 # A flop placed beside its port, such as the first reset synchronizer stage,
 # can end a leaf 100 um from its buffer, where the slew at its clock pin
-# passes 60 ps. A buffer beside the flop restores the edge. Buffers and nets
-# take different names, since a netlist cannot hold an instance and a net of
-# one name.
+# passes 60 ps. The tree builder also hangs a lone flop straight on a
+# branch net now and then: u_ctrl.lane_offset[23] sat 54.5 um from a BUFx24
+# that drove 11 leaf buffers, at 67 ps of slew at TT. The builder's dummy
+# loads, buffers that drive nothing, do not make a leaf a branch. A buffer
+# beside the flop restores the edge. Buffers and nets take different names,
+# since a netlist cannot hold an instance and a net of one name.
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
+    set branch 0
+    foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {![$load isInputSignal] || ![string match BUF* [[$load_inst getMaster] getName]]} continue
+        set output [[$load_inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+            set branch 1
+        }
+    }
     lassign [[$iterm getInst] getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 60.0]} {
+    if {$branch || abs($x - $driver_x) + abs($y - $driver_y) > [dbu 60.0]} {
         lappend far_pins [list $pin $x $y]
     }
 }
@@ -112,7 +124,7 @@ foreach item $far_pins {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [microns $x] [microns $y]] \
         -buffer_name clock_far_buffer_$index -net_name clock_far_net_$index
 }
-puts "buffered [llength $far_pins] clock pins far from their leaf buffer"
+puts "buffered [llength $far_pins] clock pins far from their leaf buffer or on a branch"
 
 # Order the scan chains by clock leaf
 order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt 60.0
@@ -123,7 +135,7 @@ estimate_parasitics -placement
 # placement read arrivals from before the leaf taps had moved and moved no
 # port register, where the same procedure on the saved tree moved them.
 read_constraints constraints/ldpc_dec_func.sdc
-retap_port_registers 20.0 40.0
+retap_port_registers 20.0 40.0 60.0
 estimate_parasitics -placement
 
 read_constraints constraints/ldpc_dec_func.sdc

@@ -130,8 +130,23 @@ proc retap_clock_sinks {reach} {
     retap_pass $taps $target $reach
 }
 
+# Worst slew at the sinks of a net
+proc net_sink_slew {net} {
+    set worst 0.0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set name [[$load getInst] getName]/[[$load getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        if {![string is double -strict $slew]} {
+            error "no slew at $name"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
 # Move the taps towards the target arrival
-proc retap_pass {taps target reach} {
+proc retap_pass {taps target reach {slew_limit ""}} {
     # Plan every move before any change, since a change invalidates arrivals
     set plans {}
     set unreached 0
@@ -175,16 +190,32 @@ proc retap_pass {taps target reach} {
     }
 
     # Keep the moves that brought a tap nearer the mean
+    # With a slew limit, a net that takes moved taps must keep the slew at
+    # each of its sinks within it, or every tap moved onto it goes back.
     estimate_parasitics -placement
+    set net_slews [dict create]
+    foreach move $moves {
+        set net [lindex $move 3]
+        if {$slew_limit eq "" || [dict exists $net_slews $net]} continue
+        dict set net_slews $net [net_sink_slew $net]
+    }
     set kept 0
     set freed {}
     foreach move $moves {
         lassign $move iterm arrival old_net net guess
         set now [tap_arrival $iterm]
-        if {abs($now - $target) < abs($arrival - $target)} {
+        set slew [expr {$slew_limit eq "" ? 0.0 : [dict get $net_slews $net]}]
+        if {$slew_limit ne "" && $slew > $slew_limit} {
+            $iterm disconnect
+            $iterm connect $old_net
+            set verdict [format "moved back, %.1f ps of slew on the net" $slew]
+        } elseif {abs($now - $target) < abs($arrival - $target)} {
             incr kept
             lappend freed $old_net
             set verdict kept
+            if {$slew_limit ne ""} {
+                append verdict [format ", %.1f ps of slew on the net" $slew]
+            }
         } else {
             $iterm disconnect
             $iterm connect $old_net
@@ -248,7 +279,11 @@ proc port_register_clock_pins {} {
 # leaf keeps its number of stages, its wire is shorter, and the node above
 # sees one more buffer input only. A leaf that ends no nearer the mean goes
 # back to its driver.
-proc retap_port_registers {late_limit reach} {
+# A register moves only onto a net whose sinks all stay within slew_limit
+# at this stage. On the placement of the lanes' own record finish, 110 port
+# registers moved onto two branch nets of BUFx24 drivers, 11 to 55 um away,
+# and their clock pins reached 137 ps of slew at SS at global route.
+proc retap_port_registers {late_limit reach slew_limit} {
     set target [flop_mean_arrival]
     set pins [port_register_clock_pins]
     set late {}
@@ -259,7 +294,7 @@ proc retap_port_registers {late_limit reach} {
     }
     puts [format "port registers: %d, later than the mean by more than %.0f ps: %d" \
         [llength $pins] $late_limit [llength $late]]
-    retap_pass $late $target $reach
+    retap_pass $late $target $reach $slew_limit
     estimate_parasitics -placement
     redrive_far_leaves $pins $late_limit $reach
 }
