@@ -98,3 +98,107 @@ three problems:
 Each of these needs its own fix and a whole run, so the frozen RTL stays,
 and run 22 builds the tree change alone. The change and its proof are not
 in the repository.
+
+Record finish in the lanes (run 23)
+-----------------------------------
+
+On run 22's routed database the second family from the top at SS ran from
+the controller's copies of the record finish (``upd_last``, eight copies of
+``last_r``) to the lane records, each copy driving the enables of 232 record
+flops across eight lanes through a chain of repeaters::
+
+    output     output            5.2  u_out.do_data[13]_reg/D <- u_out.send_part[1]_reg/QN
+    controller lanes             6.0  g_lane[60].u_lane.record[15]_reg/D <- u_ctrl.g_copy[7].last_r_reg/QN
+    controller lanes             6.1  g_lane[60].u_lane.record[14]_reg/D <- u_ctrl.g_copy[7].last_r_reg/QN
+    controller records           6.4  u_rec.g_ram[0].u_ram.u_macro/wd_in[99] <- u_ctrl.rec_row[4]_reg/QN
+
+The finish comes in the cycle after the old record is taken, and every lane
+already receives ``old_take``. Each lane now registers the finish from it
+on its own clock, so the enable is a net inside the lane (64 registers in
+place of eight). The lane clock pauses only from phase 5 to phase 5, which
+makes the copy equal to the former register outside a reset, except in the
+first lane cycle after it, and neither difference is read. A k-induction
+proof on the controller (``make lane-last-proof``) shows the equality and
+fails on two planted faults. A reading of the change against the
+requirements found no fault; it ran the old and the new RTL side by side on
+the bench's cases and on resets at every phase (622 runs, every port, record
+write and bank write equal) and corrected the wording of two cases. The
+bench, coverage and mutants of the sign-off command passed (the same three
+survivors as before).
+
+The change is kept in ``lane_record_finish.patch`` beside this record: the
+RTL, the unit bench's stimulus, the proof with its faults (``make formal``,
+joined to ``make test``), the text for the specification's section Units
+and review item C1. It applies to the commit that adds it, which carries
+run 23's flow.
+
+Taken through the flow to global routing on 8 threads (a trial whose RTL
+differs from the patch in comments only, on run 22's flow), the family left
+the list::
+
+    output     output           -7.2  u_out.do_data[27]_reg/D <- u_out.send_part[1]_reg/QN
+    port       output           -6.8  u_out.do_data[29]_reg/D <- do_ready
+    store      input            -5.7  u_in.g_value[3].x[4]_reg/D <- u_in.u_store.data_quarter[0]_reg/QN
+    controller lanes            -5.3  g_lane[3].u_lane.shadow[0]_reg/D <- u_ctrl.old_strobe[0]_reg/QN
+    controller lanes            -4.1  g_lane[46].u_lane.record[6]_reg/D <- u_ctrl.g_copy[5].first_r_reg/QN
+
+============================  ==============  ===============
+Global route, SS              Run 22          Trial
+============================  ==============  ===============
+Setup worst slack             -7.6 ps         -7.2 ps
+Setup TNS, endpoints          -81.5 ps, 23    -57.8 ps, 22
+Hold worst slack              +6.1 ps         +9.9 ps
+Registers (synthesis)         23,625          23,681
+Cells (synthesis)             100,071         99,774
+============================  ==============  ===============
+
+The record flops' data still come from the controller's ``upd_first``
+copies, through the lane's minimum logic, and that path now shows at
+-4.1 ps. ``take_r`` drives 240 loads in place of 232, 64 of them straight
+into a register.
+
+Run 23 is one whole ``make signoff`` of commit e863663 with the patch
+applied (the tree stage changes of ``clock_tree.rst`` included) in a clean
+checkout with no build folder. Global routing ended at -9.1 ps (TNS
+-119.7 ps, 28 endpoints, hold +10.0 ps), routing at -18.7 ps of setup and
+-7.4 ps of hold at FF, and the ECO's 38 threshold swaps (6 port clock, 16
+hold, 16 setup) closed both, with no delay cell. The record finish family
+is gone from the routed paths, the part select family lies at +11.2 ps, and
+the worst path is now the controller's ``phase`` to ``gd_p1`` (+6.1 ps).
+No hold path of ``take_r`` is among the worst. The sign-off command failed
+on one capacitance pin, which the flow's own extraction had passed::
+
+    capacitance/func/SS  1 pins over; worst _142954_/Y 23.59 fF (at most 23.04)
+
+===========================  ======================  ======================
+Sign-off command             Run 22 (frozen RTL)     Run 23 (this change)
+===========================  ======================  ======================
+Verdict                      OPEN (goals)            FAIL (electrical), goals
+Setup SS / TT / FF           +5.2 / +107.7 / +159.2  +6.2 / +117.4 / +170.6
+Hold SS / TT / FF            +21.2 / +13.3 / +3.1    +21.4 / +11.9 / +3.0
+Capacitance                  19.2 fF                 23.59 fF (limit 23.04)
+Clock pin slew TT            42.9 ps                 52.6 ps
+Insertion SS, flop skew      398.1 ps, 114.7 ps      430.2 ps, 125.0 ps
+Port registers SS            34.5 ps                 37.2 ps
+IR drop, power               0.759%, 234.8 mW        0.764%, 235.1 mW
+Cells placed, wire           112,661, 912,014 um     113,757, 912,759 um
+===========================  ======================  ======================
+
+Run 23's own checks: the scan shift simulation, the four-state
+simulation, the latency simulation and its count by timing (R = 5, W = 4)
+and the SLVT share (13.00%) passed. The clock tree check passed at SS and
+TT and missed at FF, with 13 clock pins over the own 50 ps (worst 52.0 ps at
+``u_in.beat_llr[76]``, one of the input registers that the port register
+move put on the beat clock's upper nets, ``clock_tree.rst``). The floorplan
+check failed on the scan chains only, because its list of scan flops held
+the LVT flavour alone and the ECO had slowed a scan flop to RVT for hold;
+the scan shift simulation had flushed every chain. With the list corrected
+the check passes on the final databases of runs 22 and 23. The views and
+the drop-in were not waited for.
+
+The change buys 1 ps of setup, while its placement gave the tree builder a
+later, wider tree and left one net over its capacitance limit, which only a
+change of cell size or a new buffer can mend; the routed ECO swaps
+thresholds only, and every flavour of that cell has the same limit. So the
+frozen RTL stays, with run 22 as its whole run. The tree stage changes that
+run 23 needed are taken (``clock_tree.rst``).

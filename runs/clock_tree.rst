@@ -465,3 +465,78 @@ worst clock pin is now ``g_lane[17].u_lane.shadow[14]`` at SS and TT and
 ``u_in.build_data[442]`` at FF. No leaf buffer of the final database
 stands more than 30 um from all of its registers (run 21 had three, 34 to
 54 um away).
+
+Run 23: port register moves held to a slew limit, and flops on a branch
+------------------------------------------------------------------------
+
+With the lanes' own record finish (``broadcast_copies.rst``) the placement
+changed and the tree builder's tree with it: the flops' mean arrival at the
+tree stage rose from 467.5 ps (run 22) to 503.9 ps at SS, and 166 of the
+202 port registers lay more than 20 ps after it, against 19 in run 22. The
+port register move then put 110 of them onto higher nets, among them 16
+``do_data`` registers onto the two ``BUFx24`` branch nets
+``clknet_3_5__leaf_clk_regs`` and ``clknet_3_6__leaf_clk_regs``, 11 to 55 um
+from their drivers. The trial's global route database read, in the own
+check::
+
+    OVER u_ctrl.lane_offset[23]_reg/CLK 137.2 net clknet_3_6__leaf_clk_regs driver clkbuf_3_6__f_clk_regs BUFx24_ASAP7_75t_L (156.7,75.6) loads 16 dist 54.5
+    OVER u_out.do_data[2]_reg/CLK 136.3 net clknet_3_6__leaf_clk_regs driver clkbuf_3_6__f_clk_regs BUFx24_ASAP7_75t_L (156.7,75.6) loads 16 dist 44.4
+    OVER u_out.do_data[23]_reg/CLK 98.8 net clknet_3_5__leaf_clk_regs driver clkbuf_3_5__f_clk_regs BUFx24_ASAP7_75t_L (154.0,14.6) loads 25 dist 35.9
+
+A first whole run on that tree stage was stopped during global routing.
+Two causes were mended:
+
+- The move judged arrival only. A move now goes back when any sink of the
+  net it moves onto is over 60 ps of slew at SS on placement parasitics,
+  which sent back the 16 moves onto the branch nets (118 and 153 ps on
+  them) and kept 94 onto the two nets of the input beat clock (56 and
+  59 ps).
+- ``u_ctrl.lane_offset[23]`` did not come from the move: the tree builder
+  had hung it alone on ``clknet_3_6__leaf_clk_regs``, 54.5 um from its
+  ``BUFx24``, and ``g_bank[1].u_bank.u_ram_hi.wdata[60]`` on
+  ``clknet_3_2__leaf_clk_regs``. A flop on a net that also drives a leaf
+  buffer now gets a ``BUFx4`` beside it, as a flop far from its leaf buffer
+  did already. The builder's dummy loads do not count as leaf buffers.
+
+The own check on the tree stage's database (placement parasitics), after
+the first change and after both:
+
+=========================  ======================  ======================
+Tree stage                 Slew SS / TT / FF        Port SS / TT / FF
+=========================  ======================  ======================
+moves held to 60 ps        74.8 / 67.2 / 65.3 ps   45.2 / 32.1 / 28.0 ps
+and branch flops buffered  58.6 / 50.3 / 47.5 ps   45.1 / 32.2 / 28.1 ps
+=========================  ======================  ======================
+
+With the moves unchecked the same check read 137.2 and 133.7 ps of slew at
+SS and TT and a port spread of 61.4 ps at SS on the trial's global route
+database (``u_sync.stage1`` the farthest); the first row's worst pin was
+``u_ctrl.lane_offset[23]`` in each corner.
+
+Under both changes the worst clock pin is ``u_in.beat_llr[76]``, one of the
+registers moved onto the input beat clock. The port spread at SS is left to
+the routed ECO's port clock swaps, as in run 22 (49.5 ps at global route,
+34.5 ps routed).
+
+On run 22's placement (its detailed placement database, frozen RTL) the
+changed tree stage moves no port register (19 late, none moved, as
+before), buffers one clock pin far from its leaf as before, and writes a
+tree stage database equal to run 22's byte for byte. The later stages of
+run 22 start from that database and were not run again, so run 22's
+records stand for the changed flow.
+
+The tree stage of run 23 did not equal the trial's byte for byte, although
+synthesis, floorplan, grid and global placement did: the detailed placement
+stage of the two builds differed (HPWL 782,066.0 against 782,065.7 um after
+legalization). The first build ran beside a CI rehearsal; the cause was not
+found, so the flow's repeatability is shown up to global placement here,
+and for whole runs 21 and 22, not for every pair of builds.
+
+Routed in run 23 (``broadcast_copies.rst``), the own clock tree check gave
+clock pin slew of 58.8, 52.6 and 52.0 ps at SS, TT and FF, over the own
+50 ps at FF on 13 pins, all of them input registers that the move had put
+on the beat clock's upper nets at 59 ps (placement estimate, SS). The
+insertion was 430.2, 338.2 and 287.0 ps, the flop skew 125.0, 102.7 and
+91.8 ps and the port spread 37.2, 28.2 and 24.2 ps. So the 60 ps limit of
+the move is too loose for the fast corner's target. A lower limit, or one
+judged at the fast corner, was not tried.

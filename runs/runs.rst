@@ -25,7 +25,13 @@ and port clock swaps judged at both corners) in a clean checkout with no
 build folder (``signoff.rst``). Run 22 is the same for commit 464c8d5, which
 moves leaf buffers that stand far from all their registers and splits the
 leaves again after legalization (``clock_tree.rst``); its first five stage
-databases equal run 21's byte for byte.
+databases equal run 21's byte for byte. Run 23 is one whole ``make
+signoff`` of the lanes' own record finish (an RTL change after the freeze,
+kept as ``lane_record_finish.patch``) with the tree stage changes of commit
+e863663, in a clean checkout with no build folder; its sign-off failed on
+one capacitance pin and the change was not taken (``broadcast_copies.rst``).
+Two earlier starts of it were stopped, in global routing and in the power
+grid stage, for the clock causes in ``clock_tree.rst``.
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -78,6 +84,11 @@ stand-in    global placement           (a)       (a)          open              
 22          routed, flow's extraction  -28.7     -284         -11.3  0         0    18,349 um2, 50.1%
 22          after ECO, ECO's estimate  +5.2      0            +3.1   0         0    18,349 um2, 50.1%
 22          after ECO, sign-off        +5.2      0            +3.1   0         0    18,349 um2, 50.1%
+23          clock tree                 -6.6      -7           -3.4                  18,087 um2, 49.6%
+23          global routing             -9.1      -120         +10.0  0              18,425 um2, 50.2%
+23          routed, flow's extraction  -18.7     -140         -7.4   0         0    18,425 um2, 50.2%
+23          after ECO, ECO's estimate  +6.1      0            +3.0   0         0    18,425 um2, 50.2%
+23          after ECO, sign-off        +6.2      0            +3.0   0         0    18,425 um2, 50.2%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,

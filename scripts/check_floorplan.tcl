@@ -372,7 +372,14 @@ result routing_layers [expr {[llength $layer_problems] == 0}] \
     "signals M2 to M7, supply pins on M9, [llength $layer_problems] problems [lrange $layer_problems 0 3]"
 
 # Trace the scan chains from each scan_in through buffers to scan_out
-set scan_masters [dict values $scan_map]
+# The routed ECO may swap a scan flop to another threshold flavour, so each
+# scan master counts in every flavour.
+set scan_masters {}
+foreach master [dict values $scan_map] {
+    foreach flavour {L SL R} {
+        lappend scan_masters [regsub {_L$} $master _$flavour]
+    }
+}
 set flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {

@@ -54,6 +54,11 @@ How the runs were made:
   memory at 42.7 GB of 47. Its first five stage databases equal run 21's
   byte for byte. Detailed routing took 102 min, the ECO, fill and GDS 13
   min, the sign-off command 39 min and the own checks and views 33.5 min.
+- Run 23 is one whole `make signoff` of the lanes' own record finish, an
+  RTL change after the freeze, with the tree stage changes of commit
+  e863663, in a clean checkout with no build folder. Its sign-off failed on
+  one capacitance pin, and the change was not taken (see the open items);
+  the current layout stays run 22's.
 
 `make signoff` fails on runs 19 to 22 (make exits 2): on SIGNOFF OPEN, and
 on runs 19 to 21 also on the own clock tree check.
@@ -201,10 +206,17 @@ The one open class of run 22 stands in `signoff/pending` with its reason.
   adds the specification's macro figures for IR to the macros' own Liberty
   power (5.7 mW for each bank macro), so the bank macros count 6.9 mW each
   and 140 mW in all; the grid was sized for that.
-- The finer clock gating and the registered `upd_last` copies that the clock
-  and timing reports ask for are RTL changes after freeze and need their own
-  review, bench, mutant and equivalence runs. They have not been made. A
-  one-hot copy of the output unit's part select for each column was made,
+- The lanes' own record finish (`upd_last` registered in each lane from
+  `old_take`, the RTL change that the routed report asked for) was made,
+  proved equal to the controller's copies wherever the lane clock runs, read
+  against the requirements and run whole as run 23. It was not taken: run
+  23's sign-off failed on one capacitance pin (23.59 fF against 23.04, a
+  net that the routed ECO's threshold swaps cannot mend) and its tree came
+  out later and wider (clock pin slew 52.6 ps at TT against 42.9, and the
+  own clock tree check missed at FF), for 1 ps more setup. The change is kept as `runs/lane_record_finish.patch`
+  (`runs/broadcast_copies.rst`). The finer clock gating was not made, since
+  the own clock tree check passes at every corner without it.
+- A one-hot copy of the output unit's part select for each column was made,
   proved equal to the binary select and passed the benches, mutants and
   coverage, but was not taken: on its placement the global router stopped
   in the setup repair (GRT-0229, an edge usage that wrapped below zero),
@@ -212,10 +224,21 @@ The one open class of run 22 stands in `signoff/pending` with its reason.
   route (-17.0 ps against -7.6 ps), and the tree stage moved 17 of the new
   port registers onto a branch net, leaving 31 clock pins at up to 164 ps
   of slew (`runs/broadcast_copies.rst`).
-- The tree stage moves a late port register's clock pin up its buffer chain
-  by arrival alone. On the frozen RTL it moves none, but with more port
-  registers it hung them on a branch net that drives 20 leaf buffers (see
-  the item above); a move should also be held to the slew at the pin.
+- The tree stage now holds the port register move to 60 ps of slew on the
+  net it moves onto, and buffers a flop that the tree builder hung straight
+  on a branch net; both were found on run 23's placement. On run 22's
+  placement they change nothing (its tree stage database is equal byte for
+  byte), so run 22 stands for the flow as committed, but the stages after
+  the tree were not run again with it. The 60 ps limit is too loose for the
+  fast corner: in run 23 the registers it let onto the input beat clock's
+  upper nets ended at up to 52.0 ps at FF, over the own 50 ps on 13 pins.
+- The floorplan check counted scan flops in the LVT flavour only, so a scan
+  flop that the routed ECO slowed to RVT broke its chain trace in run 23;
+  it now counts every flavour and passes on runs 22 and 23.
+- The detailed placement stage gave two different databases from the same
+  global placement in two builds of run 23 (HPWL 782,066.0 and 782,065.7
+  um); the cause is not known. Whole runs 21 and 22 gave equal databases
+  in their first five stages.
 - An edge to a retired position carries `Q = P`, which holds the check's own
   last message. The model measures a frame error rate of 0.115 against 0.070
   for the exact message at 4.0 dB (review item S2, open).
