@@ -95,8 +95,14 @@ estimate_parasitics -placement
 # branch net now and then: u_ctrl.lane_offset[23] sat 54.5 um from a BUFx24
 # that drove 11 leaf buffers, at 67 ps of slew at TT. The builder's dummy
 # loads, buffers that drive nothing, do not make a leaf a branch. A buffer
-# beside the flop restores the edge. Buffers and nets take different names,
-# since a netlist cannot hold an instance and a net of one name.
+# beside the flop restores the edge. A far pin's buffer takes its clock from
+# the net that feeds the leaf buffer, not from the leaf itself, so that the
+# leaf's wire stays within its cluster: hung on the leaf, in run 25, the
+# buffer 64.5 um west of clkbuf_leaf_13 of group 5's gated clock drew the
+# leaf's wire out to it, and g_lane[42].u_lane.record[27], 43 um from the
+# leaf buffer, had 59.1 ps of slew at TT and 57.5 ps at FF after routing,
+# where the leaf's other pins had about 46. Buffers and nets take different
+# names, since a netlist cannot hold an instance and a net of one name.
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -114,17 +120,32 @@ foreach pin [all_registers -clock_pins] {
     }
     lassign [[$iterm getInst] getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {$branch || abs($x - $driver_x) + abs($y - $driver_y) > [dbu 60.0]} {
-        lappend far_pins [list $pin $x $y]
+    if {$branch} {
+        lappend far_pins [list $pin $x $y NULL]
+    } elseif {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 60.0]} {
+        # The leaf buffer's input net, where the leaf is driven by a buffer
+        set feed NULL
+        if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set feed [[[$driver getInst] findITerm A] getNet]
+        }
+        lappend far_pins [list $pin $x $y $feed]
     }
 }
+set fed 0
 foreach item $far_pins {
-    lassign $item pin x y
+    lassign $item pin x y feed
     set index [lsearch -exact $far_pins $item]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [microns $x] [microns $y]] \
         -buffer_name clock_far_buffer_$index -net_name clock_far_net_$index
+    if {$feed ne "NULL"} {
+        set input [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        set input [$input findITerm A]
+        $input disconnect
+        $input connect $feed
+        incr fed
+    }
 }
-puts "buffered [llength $far_pins] clock pins far from their leaf buffer or on a branch"
+puts "buffered [llength $far_pins] clock pins far from their leaf buffer or on a branch, $fed of them fed from the leaf buffer's input net"
 
 # Order the scan chains by clock leaf
 order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt 60.0
