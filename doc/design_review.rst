@@ -98,7 +98,7 @@ column says whether that test or run has been made.
        from the routed database, ``make dropin`` holds its port timing to
        the flat block's within 5 ps with four instances placed, and the
        integration notes give the mean insertion delay at each corner.
-     - yes, on run 25's database (SIGNOFF PASS)
+     - yes, on run 26's database (SIGNOFF PASS)
    * - R10
      - 2% of drop for the block left the modem grid short.
      - medium
@@ -106,8 +106,8 @@ column says whether that test or run has been made.
      - Sign-off ``ir``. Run 13 measured 2.99% on VSS and 2.56% on VDD, over
        the block's 1%. The grid derived from the workload's power
        (specification, section Power) gives 0.746% on VSS and 0.759% on VDD
-       in the sign-off of runs 18 to 22 and 25.
-     - yes, passed (run 25)
+       in the sign-off of runs 18 to 22, 25 and 26.
+     - yes, passed (run 26)
    * - R11
      - The size limit allows three times the estimate.
      - medium
@@ -123,8 +123,8 @@ column says whether that test or run has been made.
      - ``make latency`` (seen to fail on a deeper pipeline) and
        ``make check-latency-timing`` on the routed design (R = 5 and W = 4
        register stages, every stage with at least 228 ps of setup slack at
-       the slow corner, run 13; R = 5 and W = 4 again in run 25, every stage
-       with at least 40.9 ps).
+       the slow corner, run 13; R = 5 and W = 4 again in run 26, every stage
+       with at least 48.1 ps).
      - yes
    * - R13
      - With a two-rank shifter the read latency had no cycle spare.

@@ -114,7 +114,7 @@ VDD and VSS are pins on the block's M9 straps, at the width and pitch that
 the right of VSS. Your M9 straps must overlay the block's at the same width.
 The straps are 1.6 um wide, one of each net every 10.8 um, with VSS at
 5.36 um and VDD at 7.96 um from the block's origin modulo the pitch. The
-block's own drop is 0.746% on VSS and 0.759% on VDD in run 25's sign-off,
+block's own drop is 0.746% on VSS and 0.759% on VDD in run 26's sign-off,
 fed from the whole M9 straps. The
 block's static drop budget is 1% a rail, which leaves 2% of the
 specification's 3% to the modem's grid and bumps.
@@ -132,9 +132,9 @@ modem's own. The abstracts carry the range of arrivals as
 Corner  Mean arrival (func)   Mean arrival        Range (func, rise)
                               (shift)
 ======  ====================  ==================  ===================
-SS      400.0 ps              400.0 ps            326.6 to 562.5 ps
-TT      315.5 ps              315.5 ps            259.5 to 447.0 ps
-FF      268.3 ps              268.3 ps            221.3 to 380.9 ps
+SS      408.7 ps              408.7 ps            334.7 to 569.3 ps
+TT      323.5 ps              323.5 ps            267.5 to 453.8 ps
+FF      275.9 ps              275.9 ps            229.2 to 387.5 ps
 ======  ====================  ==================  ===================
 
 The constraints of the project (``constraints/ldpc_dec_*.sdc``) find the
@@ -273,8 +273,8 @@ the views, and run
 What was run
 ------------
 
-The views and the figures above come from the routed database of run 25,
+The views and the figures above come from the routed database of run 26,
 which the sign-off command passes (SIGNOFF PASS, see the README); its
-margins are thin (setup +5.6 ps at SS, hold +3.0 ps at FF, port registers
-39.0 ps from the mean at SS against 47.05 ps). The drop-in has not been run against
+margins are thin (setup +5.5 ps at SS, hold +3.0 ps at FF, port registers
+36.5 ps from the mean at SS against 47.05 ps). The drop-in has not been run against
 a modem floorplan, and nothing here was timed flat with four instances.

@@ -466,10 +466,14 @@ registers, and one of them had 50.1 ps of clock pin slew at FF). The
 leaves are split once more after the final legalization, which can move a
 leaf buffer from its cluster's centre (12 um for a leaf of bank write
 registers on run 21's placement, which left seven of them 35 to 41 um away).
-A flop more than 60 um from its leaf buffer gets a ``BUFx4`` beside it, and
-so does a flop that the tree builder hung straight on a branch net (on the
-placement of run 23, ``u_ctrl.lane_offset[23]`` sat 54.5 um from a
-``BUFx24`` that drove 11 leaf buffers, at 67 ps of slew at TT).
+A flop more than 60 um from its leaf buffer gets a ``BUFx4`` beside it, fed
+from the net that feeds the leaf buffer, so that the leaf's wire ends within
+its cluster (fed from the leaf in run 25, such a buffer 64.5 um from its leaf
+buffer drew the leaf's wire out to it, and a register 43 um from the leaf
+buffer had 59.1 ps at TT and 57.5 ps at FF after routing). A flop that the
+tree builder hung straight on a branch net gets a ``BUFx4`` beside it on that
+branch (on the placement of run 23, ``u_ctrl.lane_offset[23]`` sat 54.5 um
+from a ``BUFx24`` that drove 11 leaf buffers, at 67 ps of slew at TT).
 
 The tree builder balances the macros, the register tree and single gates
 against the latest gated leaves with chains of ``BUFx24`` delay buffers, so

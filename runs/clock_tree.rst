@@ -540,3 +540,62 @@ insertion was 430.2, 338.2 and 287.0 ps, the flop skew 125.0, 102.7 and
 91.8 ps and the port spread 37.2, 28.2 and 24.2 ps. So the 60 ps limit of
 the move is too loose for the fast corner's target. A lower limit, or one
 judged at the fast corner, was not tried.
+
+Run 26: far-pin buffers fed from above their leaf
+--------------------------------------------------
+
+In run 25 the own clock tree check failed at TT and FF on one clock pin,
+``g_lane[42].u_lane.record[27]``: 63.5 / 59.1 / 57.5 ps at SS / TT / FF
+against 75 / 54 / 50, where the next pin took about 46 ps. The register
+hangs on ``clknet_leaf_13`` of group 5's gated clock, whose ``BUFx16f``
+stands at (127.0, 87.5) um among the registers of lane 40. The register
+lies 43 um west of it, under the 60 um at which the tree stage gives a
+clock pin a ``BUFx4`` of its own. But one register of the same leaf lay
+64.5 um west, and the tree stage had hung that register's ``BUFx4``, at
+(62.5, 90.5) um, on the leaf net itself, so the leaf's wire ran on past
+the register to the far buffer. The tree stage's database of run 24 (the
+same placement and tree) holds two such buffers, both on a leaf net: this
+one and one 63 um from ``clkbuf_leaf_96`` of group 2's gated clock.
+
+The tree stage now feeds a far pin's ``BUFx4`` from the net that feeds the
+leaf buffer, when a buffer drives the leaf; the buffer still stands beside
+its register, and a flop hung straight on a branch keeps its buffer on
+that branch. Both far buffers of run 26 are fed so. The far register now
+has one buffer stage between the branch and its pin, as its leaf's other
+registers do.
+
+Clock pin slew at TT on the tree stage's database, placement parasitics
+(probe: ``estimate_parasitics -placement``, the slew at every register
+clock pin, macros left out):
+
+==========================  ==================================  ============
+Tree stage database         ``g_lane[42].u_lane.record[27]``    Worst flop
+==========================  ==================================  ============
+run 24 (run 25's tree)      53.7 ps                             53.7 ps, that pin; next 38.6 ps
+run 26                      34.0 ps                             35.2 ps (``u_rev.bank_data[411]``)
+==========================  ==================================  ============
+
+The tree stage of run 26 otherwise ends as run 24's did: setup -9.4 ps and
+hold -20.9 ps at the stage's estimate, 13.8% SLVT. Global routing ended at
+-10.5 ps of setup and +10.0 ps of hold (run 24: -16.8 ps and +10.0 ps).
+
+Routed, the own clock tree check of run 26 passes at every corner
+(``ldpc_dec_clock_tree.txt``):
+
+==========================  ======================  ======================
+Clock pin slew SS/TT/FF     Run 25                  Run 26
+==========================  ======================  ======================
+worst pin                   63.5 / 59.1 / 57.5 ps   54.0 / 49.4 / 48.0 ps
+target                      75 / 54 / 50 ps         75 / 54 / 50 ps
+pins over                   0 / 1 / 1               0 / 0 / 0
+``record[27]`` of lane 42   63.5 / 59.1 / 57.5 ps   35.6 ps at TT, 34.1 ps at FF
+==========================  ======================  ======================
+
+The run 26 figures of ``g_lane[42].u_lane.record[27]`` come from a probe
+that read the final database with the flow's extraction (``9_final.spef``)
+one corner a session; it gives the check's own worst pin,
+``u_rev.bank_data[411]``, at 49.4 and 48.0 ps, as the check does. The
+worst pin of run 26 is also the worst flop pin of the tree stage's
+estimate above; it keeps 2.0 ps to the own 50 ps at FF. Insertion (427.3 /
+334.5 / 283.1 ps), flop skew (122.5 / 102.1 / 93.4 ps) and port spread
+(36.5 / 34.0 / 34.5 ps) meet their targets at every corner.

@@ -8,7 +8,7 @@ either corner, open until the tree is built. Overflow is global routing's.
 Area is the standard cell area (taps included) and the utilization of the
 59,643 um2 L. The records beside this file give the diagnosis of each run
 that changed something. Runs 1 to 9 and 12 ran on 8 threads, run 13 on 6 up
-to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, runs 20 to 25 on 8 throughout. Run 15 is the clean-checkout run of
+to global routing and 12 for detailed routing, runs 14 to 19 on 8 and 12, runs 20 to 26 on 8 throughout. Run 15 is the clean-checkout run of
 ``make signoff`` on commit 003ffa0. Run 17 is ``make route`` and then ``make
 signoff`` in a clean checkout of commit 876fa7e with an empty build folder.
 Run 18 is the same for commit 2285716, which changes only the global-route
@@ -39,7 +39,11 @@ four hold delay cells and routed their nets again, which did not finish
 (``reset_entry.rst``). Run 25 is one ``make signoff`` of commit d849341
 (the ECO's trial hold swaps) in a clean checkout whose build folder held
 run 24's stage databases, whose keys that commit leaves unchanged, so it
-rebuilt from the routed ECO on (``signoff.rst``).
+rebuilt from the routed ECO on (``signoff.rst``). Run 26 is one ``make
+signoff`` of commit ea32ec0 (far-pin clock buffers fed from above their
+leaf) in a clean checkout whose build folder held run 24's stage
+databases; that commit leaves the keys up to detailed placement unchanged,
+so it rebuilt from the clock tree on (``clock_tree.rst``, ``signoff.rst``).
 
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 Run         Stage reached              WNS (ps)  TNS (ps)     Hold   Overflow  DRC  Area
@@ -103,6 +107,11 @@ stand-in    global placement           (a)       (a)          open              
 24          after ECO, ECO's estimate  +5.9      0            +2.8   0         0    18,340 um2, 50.1%
 25          after ECO, ECO's estimate  +5.6      0            +3.0   0         0    18,340 um2, 50.1%
 25          after ECO, sign-off        +5.6      0            +3.0   0         0    18,340 um2, 50.1%
+26          clock tree                 -9.4      -11          -20.9                 17,975 um2, 49.4%
+26          global routing             -10.5     -103         +10.0  0              18,345 um2, 50.1%
+26          routed, flow's extraction  -17.9     -169         +0.7   0         0    18,345 um2, 50.1%
+26          after ECO, ECO's estimate  +5.5      0            +3.0   0         0    18,345 um2, 50.1%
+26          after ECO, sign-off        +5.5      0            +3.0   0         0    18,345 um2, 50.1%
 ==========  =========================  ========  ===========  =====  ========  ===  ==================
 
 (a) The stand-in netlist served the floorplan and the flow's run time only,
@@ -120,34 +129,34 @@ Records
   registers that took global-route timing from -162 to -15 ps.
 - ``clock_tree.rst``: runs 8 to 12, the tree settings, the macros' clocks and
   the hold repair, run 14's leaves, gates and chain order, and run 20's
-  split leaves with the leaf-cluster trials before it.
+  split leaves with the leaf-cluster trials before it, and run 26's
+  far-pin buffers fed from above their leaf.
 - ``routing.rst``: run 13, detailed routing, the routed ECO's failures, fill
   and GDS.
 - ``signoff.rst``: run 13, the first whole sign-off run, run 14, runs 17
   and 18, run 19 (the whole ``make signoff`` from an empty build folder,
-  with its time and memory), runs 20 to 22, and run 25, the first SIGNOFF
-  PASS.
+  with its time and memory), runs 20 to 22, run 25, the first SIGNOFF
+  PASS, and run 26, the first in which every own check passes as well.
 - ``power_grid.rst``: run 13's drop by layer and place, the grid trials and
   run 14's grid.
 - ``reset_entry.rst``: the ports at the reset edge, ``scan_en`` in the shift
   mode, run 24, which stopped in the routed ECO, and the hold swaps that
   closed it in run 25.
 
-The last rows of runs 17 to 22 and 25 give the sign-off command's figures
-after the routed ECO (SIGNOFF OPEN on runs 18 to 22, SIGNOFF PASS on run
-25, ``signoff.rst``), and ``signoff.csv`` holds the figures that ``signoff
-run --record`` wrote in run 25.
+The last rows of runs 17 to 22, 25 and 26 give the sign-off command's
+figures after the routed ECO (SIGNOFF OPEN on runs 18 to 22, SIGNOFF PASS
+on runs 25 and 26, ``signoff.rst``), and ``signoff.csv`` holds the figures
+that ``signoff run --record`` wrote in run 26.
 Run 15's last row gives the sign-off command's figures after the routed ECO's
-19 threshold swaps; ``signoff.csv`` holds the figures that ``signoff run
---record`` wrote in that run. Run 16 is a trial of the short-branch hold
+19 threshold swaps. Run 16 is a trial of the short-branch hold
 repair at global route on run 15's clock tree database, not routed.
 
 The routed row of run 13 gives the sign-off command's figures (setup at SS,
 hold at FF, router markers). The routed row of run 14 gives the flow's own
 figures before the routed ECO, whose routing stopped, so run 14 has no
-sign-off run. ``ldpc_dec_routed.png`` is its picture, and
+sign-off run. ``ldpc_dec_routed.png`` is run 26's picture, and
 ``ldpc_dec_routed_setup.txt``, ``ldpc_dec_routed_hold.txt``,
 ``ldpc_dec_clock_tree.txt`` and ``ldpc_dec_latency_timing.txt`` are excerpts
-of its reports. The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``
+of run 26's reports. The files ``ldpc_dec_placed_timing.txt``, ``ldpc_dec_placed_grt_timing.txt``
 and ``ldpc_dec_placed_congestion.txt`` are excerpts of the reports of run 5,
 and ``ldpc_dec_placed.png`` is its picture.

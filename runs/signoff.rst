@@ -432,3 +432,79 @@ Its summary also printed the sign-off step as ``signoff FAIL (SIGNOFF PASS
 ldpc_dec: ...)``, because it compared the command's whole last line with
 ``SIGNOFF PASS``; it now takes a line that starts with ``SIGNOFF PASS
 ldpc_dec:`` as the pass.
+
+Run 26: the tree stage of commit ea32ec0
+----------------------------------------
+
+Run 26 is one ``make signoff`` of commit ea32ec0 with
+``SIGNOFF_ARGS=--record``, in a clean checkout whose ``build/`` held run
+24's stage databases. Commit ea32ec0 changes only the clock tree stage (a
+far pin's buffer fed from the net that feeds its leaf buffer,
+``clock_tree.rst``), so the stage keys of synthesis, floorplan, power grid
+and placement equal run 24's and the run started at the clock tree.
+
+====================  ============  ===================================
+Step                  Time          Note
+====================  ============  ===================================
+synthesis to          run 24        from an empty build folder
+detailed placement
+clock tree            7.9 min       2 far pins buffered, both fed from
+                                    above their leaf
+global route          35.7 min      0 overflow
+detailed route        127.4 min     8 threads, 0 violations, largest
+                                    process 41.8 GB
+ECO, fill, GDS        12.4 min      extraction 52 s, choice 208 s, swaps
+                                    12 s, timing 165 s, fill 291 s,
+                                    stream 16 s
+sign-off command      38.5 min
+own checks            39.3 min      scan shift 7.4 min, clock tree 8.5
+                                    min, views 17.9 min
+whole                 4 h 21.2 min  exit 0
+====================  ============  ===================================
+
+The routed database missed setup by 17.9 ps at SS (25 endpoints) and met
+hold by 0.7 ps at FF on the flow's extraction. The ECO closed setup with 3
+clock buffer swaps in the port clock round and 11 cells in the setup
+round, and brought the one path under the 3 ps hold aim to it with one
+swap; no trial swap, no delay cell, so no net was routed again (15 swaps
+in all).
+
+::
+
+    SIGNOFF PASS ldpc_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+==============  ========================================  ========================================
+Class           Run 26                                    Run 25
+==============  ========================================  ========================================
+Setup           +5.5 / +130.3 / +169.1 ps (SS / TT / FF)  +5.6 / +125.5 / +181.4 ps
+Hold            +15.8 / +9.9 / +3.0 ps                    +15.5 / +8.6 / +3.0 ps
+Shift mode      setup +6,524.9 / +6,721.4 / +6,831.5 ps   +6,508.5 / +6,704.0 / +6,813.2 ps
+                from ``scan_en``; hold as above
+Electrical      slew 0.298 ns at SS, 20.9 fF at FF        0.283 ns, 21.45 fF
+Clock pin slew  49.4 ps at TT (limit 60)                  59.1 ps
+Port registers  36.5 / 34.0 / 34.5 ps (limit 47.05)       39.0 / 34.8 / 33.5 ps
+IR drop         0.746% on VSS, 0.759% on VDD              the same
+Power           235.1 mW at TT on the workload            235.1 mW
+Routing         0 violations, 913,337 um, 1,276,061 vias  913,538 um, 1,273,459 vias
+DRC, LVS        pass                                      pass
+Goals           pass, 282 x 282 um                        pass, 282 x 282 um
+==============  ========================================  ========================================
+
+The worst setup path is ``u_ctrl.rec_row[4]`` to the record macro
+``u_rec.g_ram[0]``'s ``wd_in[84]`` (+5.5 ps at SS), the worst output path
+``g_lane[0].u_lane.q_line[51]`` to ``scan_out[14]`` (+20.9 ps), and the
+worst hold path ``u_in.write_len[3]`` to ``u_in.load_len[3]`` at FF
+(+3.0 ps). ``u_out.do_data[4]`` leads the port registers at every corner.
+The worst clock pin is ``u_rev.bank_data[411]`` at every corner.
+
+Own checks on the same database: ``make scan-sim`` (16 chains flushed
+exactly), ``make xcheck``, ``make latency`` (R = 5, W = 4),
+``make check-latency-timing`` (R = 5, W = 4 routed, worst stage slack
+48.1 ps on the read path's ``u_fwd.mid`` registers, 302.8 ps on the write
+path), ``make check-slvt`` (13.30%), ``make check-clock-tree`` (every target at
+every corner: clock pin slew 54.0 / 49.4 / 48.0 ps against 75 / 54 / 50,
+``ldpc_dec_clock_tree.txt``), ``make check-floorplan`` (50.1% of the L),
+the views (24) and the drop-in, with its refusal of an obstructed notch,
+passed. ``make signoff`` printed every step as PASS and exited 0. The
+largest process took 42.8 GB (detailed routing; maximum resident set,
+``/usr/bin/time``).

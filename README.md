@@ -9,109 +9,51 @@ lanes and 23 SRAM macros. It is a flat ASAP7 block clocked at 1.0625 GHz
 
 ![Routed ldpc_dec](runs/ldpc_dec_routed.png)
 
-The block is signed off: run 25 gives **SIGNOFF PASS** (29 checks pass)
-on commit d849341, the current RTL, constraints, lock and flow. Run 25 is
-one `make signoff` that took run 24's stage databases from synthesis to
-detailed routing, whose stage keys commit d849341 leaves unchanged, and
-rebuilt from the routed ECO on; the commits after d849341 change no stage
-input, only records, documents and the summary that `make signoff` prints.
-Of the own checks of `make signoff`, the
-clock tree check fails at TT and FF on one clock pin (below); every other
-own check, the views and the drop-in pass.
-
-How the runs were made:
-
-- Run 19 is one whole `make signoff` of commit 15ce9df (run 18's flow) in a
-  clean checkout with no build folder: 3 h 7.5 min, the largest process
-  (detailed routing on 12 threads) at 45.4 GB, the machine's used memory at
-  44.8 GB of 47. Its databases equal run 18's byte for byte and its verdict
-  is the same, SIGNOFF OPEN (goals only), with the own clock tree check
-  missing its targets for port spread at SS (46.2 ps) and clock pin slew
-  (56.9 ps at TT). So the flow repeats exactly from the committed files.
-- Run 20 adds the split clock leaves (commit 508f896), detailed routing on
-  8 threads (402d93e) and the routed ECO's port clock swaps and repeated
-  setup round (8ca7ffd, 922e13c). It took run 19's first five stage
-  databases, whose stage keys (the hash of each stage's inputs) those
-  commits leave unchanged, and rebuilt from the clock tree on; its ECO and
-  everything after it ran from commit 922e13c, after a first ECO on 8ca7ffd
-  had left setup 1.2 ps short and was stopped. Detailed routing took 95 min
-  at a peak of 42.0 GB, the ECO, fill and GDS 13 min, the sign-off command
-  35 min and the own checks and views about 33 min. So run 20 is not one
-  whole `make signoff` from an empty build folder; run 19 is, on the
-  commit before these changes.
-- Run 21 is one whole `make signoff` of commit 87e4f36 (run 20's flow with
-  a driver of its own for a late port register's far leaf, and the ECO's
-  port clock swaps judged at both corners) in a clean checkout with no build
-  folder: 3 h 48.4 min; the largest process (detailed routing on 8 threads) at
-  42.8 GB, the machine's used memory at 42.5 GB of 47. Detailed
-  routing took 104 min, the ECO, fill and GDS 12 min, the sign-off command
-  38 min and the own checks and views 34.5 min.
-- Run 22 is one whole `make signoff` of commit 464c8d5 (run 21's flow with
-  leaf buffers that stand far from all their registers moved to their
-  centre, and the leaves split again after the tree stage's legalization)
-  in a clean checkout with no build folder: 3 h 44.3 min; the largest
-  process (detailed routing on 8 threads) at 43.0 GB, the machine's used
-  memory at 42.7 GB of 47. Its first five stage databases equal run 21's
-  byte for byte. Detailed routing took 102 min, the ECO, fill and GDS 13
-  min, the sign-off command 39 min and the own checks and views 33.5 min.
-- Run 23 is one whole `make signoff` of the lanes' own record finish, an
-  RTL change after the freeze, with the tree stage changes of commit
-  e863663, in a clean checkout with no build folder. Its sign-off failed on
-  one capacitance pin, and the change was not taken (see the open items).
-- Run 24 is one whole `make signoff` of commit f57d0cd (the reset entry
-  change of the RTL, the shift mode with `scan_en` timed, and the outline
-  goals under the sign-off command's figure names) in a clean checkout with
-  no build folder. Detailed routing on 8 threads took 160 min, and the
-  routed ECO chose 128 threshold swaps and four hold delay cells. Routing
-  the delay cells' nets took the router over the whole die: its first
-  iteration took 31 min and ended with 413 violations, and the second was
-  killed at 43.9 GB (`runs/reset_entry.rst`).
-- Run 25 is one `make signoff` of commit d849341 (the routed ECO's hold
-  swaps may slow a cell with less than 40 ps of setup slack on trial) in a
-  clean checkout whose build folder held run 24's stage databases, so it
-  rebuilt from the routed ECO on. The ECO closed setup and hold with 130
-  threshold swaps and no delay cell; the ECO, fill and GDS took 18 min, the
-  sign-off command 56 min and the own checks and views 59 min, 2 h 12.9 min
-  in all with the largest process at 14.0 GB.
-
-`make signoff` fails on runs 19 to 22 (make exits 2): on SIGNOFF OPEN, and
-on runs 19 to 21 also on the own clock tree check. On run 24 it stopped
-before the sign-off command, because the layout did not build. On run 25
-it fails on the own clock tree check alone.
+The block is signed off: run 26 gives **SIGNOFF PASS** (29 checks pass)
+on commit ea32ec0, the current RTL, constraints, lock and flow, and every
+own check of `make signoff` passes at every corner, so `make signoff` exits
+0. Run 26 is one `make signoff` of commit ea32ec0 in a clean checkout
+whose build folder held the stage databases of run 24, one whole `make
+signoff` of the same RTL and constraints from an empty build folder. Commit
+ea32ec0 changes the clock tree stage and leaves the stage keys (the hash of
+each stage's inputs) of synthesis, floorplan, power grid and placement
+equal to run 24's, so run 26 rebuilt from the clock tree on. The commits
+after ea32ec0 change no stage input, only records and documents. Every run
+and its record are listed in `runs/runs.rst`.
 
 ## Targets and results
 
-Sign-off figures are run 25's (`signoff run --record`, commit d849341,
+Sign-off figures are run 26's (`signoff run --record`, commit ea32ec0,
 `runs/signoff.csv`), unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 25 sign-off |
-| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 40.9 ps) | `make latency`, `make check-latency-timing`, run 25 |
-| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 324.3 ps) | same |
-| Cells | about 50,500 planned, 150,000 allowed | 100,087 synthesized, 112,623 placed and routed | run 25 |
-| Setup, 941 ps, SS, 5% OCV | met | met: +5.6 ps at SS, +125.5 ps at TT, +181.4 ps at FF | run 25 sign-off |
-| Hold, every corner | met | met: +15.5 ps at SS, +8.6 ps at TT, +3.0 ps at FF | run 25 sign-off |
-| Slew and capacitance | Liberty's limits | met: worst slew 0.283 ns at SS (0.32 allowed), worst capacitance 21.45 fF at FF (23.04) | run 25 sign-off |
-| Clock pin slew at TT | at most 60 ps | met: 59.1 ps worst of 23,625 (`g_lane[42].u_lane.record[27]`; 42.9 ps in run 22) | run 25 sign-off |
-| Port register skew | within 47.05 ps of the mean at SS | met: 39.0 ps at SS, 34.8 ps at TT, 33.5 ps at FF (`u_out.do_data[31]` at each), 0 of 202 over | run 25 sign-off |
-| Clock tree targets (own check) | specification, section Clock tree | **missed** at TT and FF on one pin: clock pin slew 63.5 / 59.1 / 57.5 ps at SS / TT / FF against 75 / 54 / 50 (`g_lane[42].u_lane.record[27]`, the next pin at about 46 ps); met: insertion 418.6 / 326.6 / 275.6 ps, flop skew 124.0 / 103.5 / 94.2 ps, port spread 39.0 / 34.8 / 33.5 ps against 40 | run 25, `make check-clock-tree` |
-| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 47.5% after detailed placement, 50.1% after global routing | run 25 (stages from run 24) |
-| Routing | M1 to M7, clean | 0 violations, 913,538 um of wire, 1,273,459 vias | run 25 sign-off |
-| DRC, LVS | no class beyond a stock block's | pass | run 25 sign-off |
-| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 25 sign-off |
-| Power | (reported) | 235.1 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 25 sign-off |
-| SLVT share | at most 32% of cells | 13.30% (14,984 of 112,623 cells) | run 25, `make check-slvt` |
-| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 25 sign-off |
-| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 25 sign-off |
-| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 25 sign-off |
-| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 25, `make scan-sim` |
-| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 25, `make views dropin` |
-| Outline goals of the lock | die_width_um and die_height_um at most 282 um | met: 282 and 282 um | run 25 sign-off |
-| Reset entry | no port transfers while the logic behind it is in reset | no transfer or report at edge 5 of a reset, `dm_ready` at 1 from edge 5 after the release (bench `reset_entry`, which fails on the RTL before the change, and passes on the final netlist) | run 25 sign-off |
-| `scan_en` in the shift mode | timed at 100 MHz, setup and hold met at every corner | met: setup from `scan_en` +6,508.5 / +6,704.0 / +6,813.2 ps at SS / TT / FF; hold of the shift mode, `scan_en`'s paths included, +15.5 / +8.6 / +3.0 ps | run 25 sign-off |
-| Whole `make signoff` from an empty build folder | (time and memory recorded) | current design: run 24 took 3 h 52 min to the routed ECO (detailed routing 160 min), and run 25 took 2 h 12.9 min from there (largest process 14.0 GB); run 22 (commit 464c8d5) took 3 h 44.3 min, largest process 43.0 GB, machine 42.7 GB of 47 | runs 22, 24, 25 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks pass) | run 25, commit d849341 |
+| Throughput | 1,296 cycles a position at 64 lanes | 1,296 cycles, 64 lanes | bench `workload`, run 26 sign-off |
+| Read latency | at most 6 register stages | 5 in simulation, 5 on the routed design (worst stage slack 48.1 ps) | `make latency`, `make check-latency-timing`, run 26 |
+| Write latency | at most 5 register stages | 4 in simulation, 4 on the routed design (worst stage slack 302.8 ps) | same |
+| Cells | about 50,500 planned, 150,000 allowed | 100,087 synthesized, 112,628 placed and routed | run 26 |
+| Setup, 941 ps, SS, 5% OCV | met | met: +5.5 ps at SS, +130.3 ps at TT, +169.1 ps at FF | run 26 sign-off |
+| Hold, every corner | met | met: +15.8 ps at SS, +9.9 ps at TT, +3.0 ps at FF | run 26 sign-off |
+| Slew and capacitance | Liberty's limits | met: worst slew 0.298 ns at SS (0.32 allowed), worst capacitance 20.9 fF at FF (23.04) | run 26 sign-off |
+| Clock pin slew at TT | at most 60 ps | met: 49.4 ps worst of 23,625 (`u_rev.bank_data[411]`) | run 26 sign-off |
+| Port register skew | within 47.05 ps of the mean at SS | met: 36.5 ps at SS, 34.0 ps at TT, 34.5 ps at FF (`u_out.do_data[4]` at each), 0 of 202 over | run 26 sign-off |
+| Clock tree targets (own check) | specification, section Clock tree | met at every corner: clock pin slew 54.0 / 49.4 / 48.0 ps at SS / TT / FF against 75 / 54 / 50 (`u_rev.bank_data[411]` at each), insertion 427.3 / 334.5 / 283.1 ps against 520 / 420 / 360, flop skew 122.5 / 102.1 / 93.4 ps against 130 / 110 / 100, port spread 36.5 / 34.0 / 34.5 ps against 40 | run 26, `make check-clock-tree` |
+| Outline | L, northeast quarter empty, 46% at start | 282 x 282 um box, L of 59,643 um2, 47.5% after detailed placement, 50.1% after global routing | run 26 (placement from run 24) |
+| Routing | M1 to M7, clean | 0 violations, 913,337 um of wire, 1,276,061 vias | run 26 sign-off |
+| DRC, LVS | no class beyond a stock block's | pass | run 26 sign-off |
+| Static IR drop | at most 1% per rail in the block | met: 0.746% on VSS, 0.759% on VDD | run 26 sign-off |
+| Power | (reported) | 235.1 mW at TT on the workload, macros as their Liberty states plus the specification's IR figures (estimate) | run 26 sign-off |
+| SLVT share | at most 32% of cells | 13.30% (14,979 of 112,628 cells) | run 26, `make check-slvt` |
+| Equivalence, gate-level simulation | pass | pass (23,625 registers proved, 24 runs on both netlists) | run 26 sign-off |
+| Coverage | 90% of lines and branches | 99.47% of lines, 99.25% of branches | run 26 sign-off |
+| Mutants | 85% of all, 70% of control | 93.3% and 95.0% | run 26 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,476 or 1,477 flops, each flushed exactly on the final netlist | run 26, `make scan-sim` |
+| Hand-off views and drop-in | four instances drop in unchanged | 24 views built; drop-in passed (four instances R0/MX, notch, overlap, pin access, M9 grid, port timing of 6 abstracts within 5 ps); the obstructed-notch copy is refused | run 26, `make views dropin` |
+| Outline goals of the lock | die_width_um and die_height_um at most 282 um | met: 282 and 282 um | run 26 sign-off |
+| Reset entry | no port transfers while the logic behind it is in reset | no transfer or report at edge 5 of a reset, `dm_ready` at 1 from edge 5 after the release (bench `reset_entry`, which fails on the RTL before the change, and passes on the final netlist) | run 26 sign-off |
+| `scan_en` in the shift mode | timed at 100 MHz, setup and hold met at every corner | met: setup from `scan_en` +6,524.9 / +6,721.4 / +6,831.5 ps at SS / TT / FF; hold of the shift mode, `scan_en`'s paths included, +15.8 / +9.9 / +3.0 ps | run 26 sign-off |
+| Whole `make signoff` from an empty build folder | (time and memory recorded) | current design: run 24 took 13.6 min from an empty build folder to the end of placement, and run 26 took 4 h 21.2 min from there to the end of `make signoff`, which exited 0 (detailed routing 127.4 min on 8 threads, largest process 42.8 GB) | runs 24, 26 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks pass) | run 26, commit ea32ec0 |
 
 Figures come from the runs named (`runs/runs.rst`, `runs/signoff.csv`).
 Timing figures rest on the SRAMs' typical-only Liberty views (with a 10%
@@ -129,7 +71,7 @@ is recorded with it.
 | Die area | 79,524 um2 |
 | L area (northeast quarter removed) | 59,643 um2 |
 | Utilization of the L at floorplan | 46.1% (15,959 um2 of cells with scan flops and taps, 11,517 um2 of macros) |
-| Utilization of the L routed | 50.1% (18,340 um2 of cells and taps by the flow's count at global routing, fill left out, run 25) |
+| Utilization of the L routed | 50.1% (18,340 um2 of cells and taps by the flow's count at global routing, fill left out, run 26) |
 
 The last RTL changes before the freeze copy the broadcast registers (lane
 controls, shifter selects, reset, record row select) so that each copy drives
@@ -160,7 +102,7 @@ four-state reset simulation.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make gds` | the clock tree, routing, the routed ECO, fill and GDS, into `build/ldpc_dec/` (2.7 to 4.2 hours on 8 threads; detailed routing took 95 to 160 min in runs 20 to 24 and peaks at 42 to 43 GB, so never run two at once) |
+| `make gds` | the clock tree, routing, the routed ECO, fill and GDS, into `build/ldpc_dec/` (2.7 to 4.2 hours on 8 threads; detailed routing took 95 to 160 min in runs 20 to 26 and peaks at 42 to 43 GB, so never run two at once) |
 | `make eco` | the routed timing ECO alone: extraction, threshold swaps for the port registers' clocks, setup, hold and slew, delay cells for hold where no swap reaches (their nets routed again), extracted timing |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/ldpc_dec.toml`, the own checks below and the views |
 | `make views` | the hand-off views into `build/views/` (doc/integration.rst) |
@@ -192,38 +134,25 @@ fails.
 
 ## Open items and known weaknesses
 
-- The own clock tree check fails on run 25 at TT and FF on one clock pin,
-  `g_lane[42].u_lane.record[27]`: 59.1 ps at TT against 54 and 57.5 ps at
-  FF against 50 (63.5 ps at SS against 75 is met). The sign-off command's
-  limit, 60 ps at TT, is met with 0.9 ps to spare. The register hangs on a
-  leaf net of group 5's gated clock whose other eight registers, of lane
-  40, take about 45 ps. It lies 43 um from the leaf buffer, under the 60 um
-  at which the tree stage gives a clock pin a buffer of its own, but the
-  leaf's wire runs on to a buffer 64 um west, which the tree stage gave a
-  pin farther out, so the register sits near the far end of a long wire.
-  A swap of the leaf buffer to SLVT, timed on run 25's ECO database, took
-  the pin from 59.1 to 58.0 ps at TT only. A mend belongs in the tree
-  stage and needs a new run from the clock tree on (about 5 h here); the
-  routed ECO cannot move a clock pin to another net without routing over
-  the whole die (below).
 - The routed ECO session's own summary after its hold repair read setup
   at -640.9 ps at SS and -397.2 ps at FF in run 25, while the same report's
   worst path (+5.6 ps) and failing endpoint count (0) and the check stage's
-  fresh extraction (+5.6 ps at SS, +3.0 ps at FF) agree with the sign-off
-  command. The cause of the wrong summary figure is not known; a trial swap
-  that is undone swaps a cell twice in one session. No step of the ECO
-  decides on that figure.
-- Margins stay thin: setup +5.6 ps at SS (`u_out.send_part[0]` to
-  `u_out.do_data[19]`), hold +3.0 ps at FF, worst slew 0.283 ns against
-  0.32 at SS, clock pin slew 59.1 ps at TT against 60. Global routing of
-  run 24 ended at -16.8 ps of setup (run 22: -7.6), routing took it to
-  -21.8 ps on the flow's extraction, and the routed ECO's threshold swaps
-  closed it.
+  fresh extraction (+5.6 ps at SS, +3.0 ps at FF) agreed with the sign-off
+  command. In run 26, whose hold repair made no trial swap, the summary
+  agrees with the path report (+5.5 ps at SS). The cause of the wrong
+  figure is not known; a trial swap that is undone swaps a cell twice in
+  one session. No step of the ECO decides on that figure.
+- Margins stay thin: setup +5.5 ps at SS (`u_ctrl.rec_row[4]` to the
+  record macro's `wd_in[84]`), hold +3.0 ps at FF, worst slew 0.298 ns
+  against 0.32 at SS, clock pin slew 48.0 ps at FF against the own 50 ps,
+  port spread 36.5 ps at SS against the own 40 ps. Global routing of run
+  26 ended at -10.5 ps of setup, routing took it to -17.9 ps on the flow's
+  extraction, and the routed ECO's threshold swaps closed it.
 - The routed ECO can add hold delay cells where no swap reaches and route
   their nets, repeating a routing attempt that stops on a pin without
   access point (DRT-1231) with that pin's net routed again, as the sign-off
-  command's notes on closing advise. Runs 21, 22 and 25 needed no delay
-  cell. On run 15's database (two cells) the retry mended the pin that had
+  command's notes on closing advise. Runs 21, 22, 25 and 26 needed no
+  delay cell. On run 15's database (two cells) the retry mended the pin that had
   stopped the first attempt, but the router then worked over the whole die
   at 43 GB, more than 20 minutes an iteration, with 417 and 413 violations
   after its first two iterations, and stopped on another pin; the trial
@@ -239,9 +168,10 @@ fails.
   constraints with `scan_en` released, which give it the same minimum input
   delay and hold uncertainty as the shift mode; the sign-off command times
   them in the shift mode.
-- Detailed routing runs on 8 threads (42.0 GB at its peak, 102 min in run
-  22, 160 min in run 24); on 12 it took 44.3 GB and 69 min (run 19). The saving in memory is
-  small, and nothing of size may run beside it either way.
+- Detailed routing runs on 8 threads (41.8 to 42.0 GB at its peak; 102 min
+  in run 22, 160 min in run 24, 127 min in run 26); on 12 it took 44.3 GB
+  and 69 min (run 19). The saving in memory is small, and nothing of size
+  may run beside it either way.
 - Static IR drop (0.746% and 0.759%) is met. Note that the sign-off command
   adds the specification's macro figures for IR to the macros' own Liberty
   power (5.7 mW for each bank macro), so the bank macros count 6.9 mW each
@@ -266,13 +196,13 @@ fails.
   of slew (`runs/broadcast_copies.rst`).
 - The tree stage now holds the port register move to 60 ps of slew on the
   net it moves onto, and buffers a flop that the tree builder hung straight
-  on a branch net; both were found on run 23's placement, and runs 24 and
-  25 were built with them. The 60 ps limit is too loose for the
+  on a branch net; both were found on run 23's placement, and runs 24 to
+  26 were built with them. The 60 ps limit is too loose for the
   fast corner: in run 23 the registers it let onto the input beat clock's
   upper nets ended at up to 52.0 ps at FF, over the own 50 ps on 13 pins.
 - The floorplan check counted scan flops in the LVT flavour only, so a scan
   flop that the routed ECO slowed to RVT broke its chain trace in run 23;
-  it now counts every flavour and passes on runs 22, 23 and 25.
+  it now counts every flavour and passes on runs 22, 23, 25 and 26.
 - The detailed placement stage gave two different databases from the same
   global placement in two builds of run 23 (HPWL 782,066.0 and 782,065.7
   um); the cause is not known. Whole runs 21 and 22 gave equal databases
@@ -298,7 +228,7 @@ fails.
   the drop-in's timing check shows that the delivered files agree with the
   block, not that the raw abstract was right (`doc/integration.rst`).
 - The sign-off DRC ran on 169 of the die's 841 windows (the command's own
-  sampling), and 97,144 markers in rules that stock blocks also break are not
-  judged. The SRAM macros have no layout and are black boxes in DRC and LVS.
+  sampling), and 203,889 markers in 18 rules that stock blocks also break
+  are not judged (run 26). The SRAM macros have no layout and are black boxes in DRC and LVS.
 - Figures that involve the SRAMs (their timing arcs, power and IR drop) rest
   on typical-only views and are estimates.
